@@ -15,15 +15,18 @@ switch -- $mode {
 }
 set links {0 1 2 3}
 
-# Core clock, through the PHY's zero-delay arc from refclk to clk_out
-create_clock -name core_clk -period $core_period [get_ports phy_refclk]
+# Core clock at the PLL output, the PHY's clk_out
+# The clock is created here and not on phy_refclk: the PHY's RX and TX arcs make clk_out a clock pin of the PHY's own, and the
+# timer ends the common clock path at such a pin, which cut the reconvergence credit of same-branch hold paths from 45 ps to 1 ps.
+# The arc from refclk to clk_out has zero delay, so the edges are the reference's.
+create_clock -name core_clk -period $core_period [get_pins u_phy/clk_out]
 
 # Register slave clock
 create_clock -name axi_clk -period $axi_period [get_ports axi_aclk]
 
 # Forwarded cipher link clocks
 foreach p $links {
-  create_generated_clock -name cipher${p}_clk -source [get_ports phy_refclk] -divide_by 1 [get_ports cipher${p}_clk]
+  create_generated_clock -name cipher${p}_clk -source [get_pins u_phy/clk_out] -divide_by 1 [get_ports cipher${p}_clk]
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]
