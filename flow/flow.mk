@@ -260,7 +260,10 @@ $(PART_DIR)/final.odb: $(PART_DIR)/final.stamp
 route-part final-part: $(PART_DIR)/final.odb
 
 # Partition GDS: the final DEF merged with the cells' layouts
-$(PART_DIR)/final.gds: $(PART_DIR)/final.odb flow/gds_merge.py
+$(PART_DIR)/gds.stamp: $(PART_DIR)/final.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PART_DIR)/final.def flow/gds_merge.py $(GDS_FILES) $(MACRO_LEFS) --value "$(GDS_ALLOW_EMPTY)"
+
+$(PART_DIR)/final.gds: $(PART_DIR)/gds.stamp
 	$(PYTHON_EXE) flow/gds_merge.py --def $(PART_DIR)/final.def --top $(PART) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) --gds $(GDS_FILES) \
 	  --allow-empty $(GDS_ALLOW_EMPTY) --out $@ > $(PART_DIR)/logs/gds.log 2>&1 || (tail -20 $(PART_DIR)/logs/gds.log; exit 1)

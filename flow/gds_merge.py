@@ -58,9 +58,13 @@ def main():
             vias.add(cell.name)
             continue
         cell.clear()
+    # Let each file replace a cell of the same name, because a block's GDS holds the cells again and adding
+    # them would draw every shape of those cells twice
+    merge_options = db.LoadLayoutOptions()
+    merge_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for path in args.gds:
         print(f"gds: merging {path}", flush=True)
-        layout.read(path)
+        layout.read(path, merge_options)
 
     # Copy the top and what it uses into a fresh layout
     merged = db.Layout()
@@ -113,7 +117,10 @@ def main():
             copied += missing.count()
     print(f"gds: {copied} pin shapes copied onto their metal", flush=True)
 
-    merged.write(args.out)
+    # Write no timestamps, so that the same layout gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(args.out, save_options)
     print(f"gds: wrote {args.out} with {merged.cells()} cells", flush=True)
 
 
