@@ -59,12 +59,14 @@ TOP_BALANCE_ROUNDS := 12
 TOP_BALANCE_TOLERANCE := 10
 TOP_SETUP_MARGIN := 0
 TOP_HOLD_MARGIN := 10
+# Slew and load margin of the repair on placement estimates, which read the routed partitions' scan outputs 3% short
+TOP_SLEW_MARGIN := 15
 TOP_CLOCK_ROOT_INST := u_phy
 TOP_CLOCK_ROOT_PIN := clk_out
 TOP_CTS_SETTINGS = $(TOP_CTS_CORNERS) $(TOP_TRUNK_BUFFER) $(TOP_CTS_BUFFERS) $(TOP_TRUNK_STEP) $(TOP_TRUNK_LAYERS) $(TOP_CTS_MAX_SKEW) $(TOP_BALANCE_ROUNDS) \
-  $(TOP_BALANCE_TOLERANCE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_CLOCK_ROOT_INST) $(TOP_CLOCK_ROOT_PIN)
+  $(TOP_BALANCE_TOLERANCE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SLEW_MARGIN) $(TOP_CLOCK_ROOT_INST) $(TOP_CLOCK_ROOT_PIN)
 export TOP_CTS_CORNERS TOP_TRUNK_BUFFER TOP_CTS_BUFFERS TOP_TRUNK_STEP TOP_TRUNK_LAYERS TOP_CTS_MAX_SKEW TOP_BALANCE_ROUNDS TOP_BALANCE_TOLERANCE
-export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_CLOCK_ROOT_INST TOP_CLOCK_ROOT_PIN
+export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SLEW_MARGIN TOP_CLOCK_ROOT_INST TOP_CLOCK_ROOT_PIN
 export TOP_PART := $(PART)
 
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/5_place.odb $(TOP_PART_VIEWS) FORCE
@@ -116,7 +118,11 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/route.stamp
 	cat $(TOP_DIR)/reports/route_timing.txt
 
 # The PHY is a black box without a layout, and the kit ships none for the partitions' memories
-$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(PART_DIR)/final.gds flow/gds_merge.py
+$(TOP_DIR)/gds.stamp: $(TOP_DIR)/6_final.odb $(PART_DIR)/final.gds FORCE
+	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/6_final.def $(PART_DIR)/final.gds flow/gds_merge.py $(GDS_FILES) $(EXTRA_LEFS_$(TOP)) \
+	  --value "$(GDS_ALLOW_EMPTY)"
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.stamp
 	$(PYTHON_EXE) flow/gds_merge.py --def $(TOP_DIR)/6_final.def --top $(TOP) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(EXTRA_LEFS_$(TOP)) --gds $(GDS_FILES) $(PART_DIR)/final.gds \
 	  --allow-empty ilkn_phy $(GDS_ALLOW_EMPTY) --blocks $(PART) --out $@ > $(TOP_DIR)/logs/gds.log 2>&1 || (tail -20 $(TOP_DIR)/logs/gds.log; exit 1)

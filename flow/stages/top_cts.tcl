@@ -195,15 +195,15 @@ foreach inst $trunk_cells {
   if {$net ne $top_root_net} { set_dont_touch [get_nets [$net getName]] }
 }
 
-# Put a buffer of its own on each port that meets a gate or a block's pin directly, and keep it through repair
+# Put a buffer of its own on each port that meets a gate, a register or a block's pin directly, and keep it through repair
 set port_buffers 0
 foreach port [get_ports] {
   set name [get_full_name $port]
-  if {$name in {phy_refclk axi_aclk scan_en}} continue
+  if {$name in {axi_aclk scan_en}} continue
   set net [get_nets -of $port]
   set direct 0
   foreach pin [get_pins -quiet -of $net] {
-    if {![regexp {^(BUF|INV|HB|SDF|DFF|DHL|DLL)} [get_property [get_cells -of $pin] ref_name]]} { set direct 1 }
+    if {![regexp {^(BUF|INV|HB)} [get_property [get_cells -of $pin] ref_name]]} { set direct 1 }
   }
   if {!$direct} continue
   set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $net -buffer_name port_buffer -net_name port_net]
@@ -218,7 +218,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(TOP_SLEW_MARGIN) -cap_margin $::env(TOP_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 
 # Free the scan enable, so that hold repair sees the shift paths behind clock gates, which the mode's case analysis leaves untimed
