@@ -106,6 +106,37 @@ proc hang_behind_buffer {block iterm root scene wanted cell name reach} {
   $buffer setLocation $buffer_x $buffer_y
   estimate_parasitics -placement
   puts [format "clock pins: %s kept on %s, at %.1f ps against %.1f ps wanted" [get_full_name $pin] $net $arrival $wanted]
+
+  # Add delay buffers beside the pin while it still arrives early, because the tree's nets lie tens of ps apart
+  # A buffer that makes the pin later than early by the same measure above is taken out again.
+  set feed [$iterm getNet]
+  for {set count 1} {$count <= $::env(CTS_MEMORY_DELAYS) && $wanted - $arrival > $::env(CTS_MEMORY_TOLERANCE)} {incr count} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MEMORY_DELAY_CELL)] ${name}_delay$count]
+    set delay_net [odb::dbNet_create $block ${name}_delay${count}_clk]
+    $delay_net setSigType CLOCK
+    $iterm disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delay_net
+    $iterm connect $delay_net
+    $delay setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
+    $delay setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+    set later [scene_arrival $pin $scene]
+    puts [format "clock pins: %s at %.1f ps behind %d delay buffers, wanted %.1f ps" [get_full_name $pin] $later $count $wanted]
+    if {$later - $wanted > $wanted - $arrival} {
+      $iterm disconnect
+      [$delay findITerm A] disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      $iterm connect $feed
+      estimate_parasitics -placement
+      break
+    }
+    set feed $delay_net
+    set arrival $later
+  }
+  puts [format "clock pins: %s at %.1f ps against %.1f ps wanted" [get_full_name $pin] $arrival $wanted]
   return $buffer
 }
 
