@@ -116,6 +116,28 @@ foreach sink $sinks {
   puts $report [format "sink %s %s %.1f %.1f %d %s %s" $kind $edge \
     [expr {$late - $root_arrival($edge)}] [expr {$early - $root_arrival($edge)}] $depth $driver $name]
 }
+
+# Write the mean late arrival of the registers that launch into each SRAM's inputs, against which its lead is judged
+foreach sink $sinks {
+  lassign $sink kind edge pin
+  if {$kind ne "macro"} continue
+  set inst [get_cells -of $pin]
+  set inputs {}
+  foreach input [get_pins -of $inst] {
+    if {[get_property $input direction] eq "input" && ![on_clock $input $clock_name]} { lappend inputs $input }
+  }
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {[get_property $start is_port] || ![on_clock $start $clock_name]} continue
+    set late [get_property $start arrival_max_rise]
+    if {$late ne "" && abs($late) < 1e9} { lappend arrivals [expr {$late - $root_arrival(rise)}] }
+  }
+  if {![llength $arrivals]} {
+    puts $report "nolaunch [get_full_name $pin]"
+    continue
+  }
+  puts $report [format "launch %s %.1f %d" [get_full_name $pin] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+}
 puts $report "end [llength $sinks]"
 close $report
 file rename -force $::env(CHECK_CLOCK_REPORT).part $::env(CHECK_CLOCK_REPORT)

@@ -11,7 +11,7 @@ class Unreadable(Exception):
 
 def read_report(path):
     """Level, root and sinks of a report of the clock tree script."""
-    report = {"level": None, "root": None, "sinks": [], "unknown": [], "end": None}
+    report = {"level": None, "root": None, "sinks": [], "unknown": [], "end": None, "launch": {}, "nolaunch": []}
     try:
         with open(path) as text:
             for number, line in enumerate(text, 1):
@@ -24,6 +24,10 @@ def read_report(path):
                     report["end"] = int(words[1])
                 elif words[0] == "unknown" and len(words) == 3:
                     report["unknown"].append(words[2])
+                elif words[0] == "launch" and len(words) == 4:
+                    report["launch"][words[1]] = (float(words[2]), int(words[3]))
+                elif words[0] == "nolaunch" and len(words) == 2:
+                    report["nolaunch"].append(words[1])
                 elif words[0] == "sink" and len(words) == 8:
                     kind, edge, late, early, depth, driver, name = words[1:]
                     report["sinks"].append({"kind": kind, "edge": edge, "late": float(late), "early": float(early),
@@ -54,6 +58,7 @@ def main():
     parser.add_argument("--copies", type=int, default=4, help="partition clock pins expected at the top")
     parser.add_argument("--insertion", type=float, default=600.0, help="limit in ps")
     parser.add_argument("--skew", type=float, default=100.0, help="limit in ps")
+    parser.add_argument("--memory-lead", type=float, default=100.0, help="most that an SRAM clock pin may lead its launching registers, in ps")
     args = parser.parse_args()
 
     faults = []
@@ -117,12 +122,24 @@ def main():
     verdict("skew", late["late"] - early["late"] <= args.skew,
             f"{late['late'] - early['late']:.1f} ps between {early['name']} ({early['late']:.1f}) and {late['name']}; "
             f"limit {args.skew:g} ps over {len(registers)} register clock pins of both levels")
-    if macros:
-        mean = sum(sink["late"] for sink in registers) / len(registers)
-        leads = sorted((mean - sink["late"], sink["name"]) for sink in macros)
-        verdict("memory lead", leads[0][0] >= 0 and leads[-1][0] <= args.skew,
-                f"{len(macros)} macro clock pins lead the registers' mean arrival ({mean:.1f} ps) by {leads[0][0]:.1f} "
-                f"({leads[0][1]}) to {leads[-1][0]:.1f} ps ({leads[-1][1]}); limit 0 to {args.skew:g} ps")
+    # Each SRAM clock pin against the mean of the registers that launch into its inputs, both within the partition
+    memories = [sink for sink in inner if sink["kind"] == "macro"]
+    if memories:
+        missing = [sink["name"] for sink in memories if sink["name"] not in part["launch"]]
+        if missing or part["nolaunch"]:
+            print(f"check_clocks: FAIL cannot run: no launching registers for {', '.join((missing + part['nolaunch'])[:4])}", flush=True)
+            sys.exit(2)
+        leads = sorted((part["launch"][sink["name"]][0] - sink["late"], sink["name"]) for sink in memories)
+        for lead, name in leads:
+            mean, count = part["launch"][name]
+            print(f"check_clocks: {name}: {lead:.1f} ps ahead of its {count} launching registers ({mean:.1f} ps)", flush=True)
+        verdict("memory lead", leads[0][0] >= 0 and leads[-1][0] <= args.memory_lead,
+                f"{len(memories)} SRAM clock pins lead the registers that launch into them by {leads[0][0]:.1f} "
+                f"({leads[0][1]}) to {leads[-1][0]:.1f} ps ({leads[-1][1]}); limit 0 to {args.memory_lead:g} ps")
+        register_mean = sum(sink["late"] for sink in inner if sink["kind"] == "register") / len([s for s in inner if s["kind"] == "register"])
+        ahead = sorted(register_mean - sink["late"] for sink in memories)
+        print(f"check_clocks: for reference, the same pins lead the mean of all the partition's registers ({register_mean:.1f} ps) "
+              f"by {ahead[0]:.1f} to {ahead[-1]:.1f} ps", flush=True)
 
     print(f"check_clocks: {'FAIL ' + ', '.join(faults) if faults else 'PASS'}")
     sys.exit(1 if faults else 0)

@@ -14,6 +14,8 @@ SLVT_LIMIT := 32
 HOLD_LIMIT := 10
 INSERTION_LIMIT := 600
 SKEW_LIMIT := 100
+# SRAM clock pins are built about 50 ps ahead of the registers that launch into them
+MEMORY_LEAD_LIMIT := 100
 
 # Databases that the checks read; override them to check another stage
 CHECK_DEF_$(PART) ?= $(PART_DIR)/5_place.def
@@ -61,7 +63,7 @@ check-clocks:
 	@$(call clock_report,$(PART))
 	@$(call clock_report,$(TOP))
 	$(PYTHON) scripts/check_clocks.py --part $(CHECKS_DIR)/clocks/$(PART).txt --top $(CHECKS_DIR)/clocks/$(TOP).txt \
-	  --insertion $(INSERTION_LIMIT) --skew $(SKEW_LIMIT)
+	  --insertion $(INSERTION_LIMIT) --skew $(SKEW_LIMIT) --memory-lead $(MEMORY_LEAD_LIMIT)
 
 # Shift through every chain of each level's stitched netlist
 check-scan:
