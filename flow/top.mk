@@ -113,9 +113,22 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/7_global_route.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/7_global_route.def flow/stages/top_route.tcl $(STAGE_SCRIPTS) $(TOP_SDC) $(TOP_PART_VIEWS) \
 	  --value "$(FILL_CELLS) $(TOP_ROUTE_TIME_LIMIT) $(TOP_HOLD_MARGIN) $(TOP_CTS_CORNERS)"
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/route.stamp
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/route.stamp
 	$(call run_stage,top_route,$(TOP),$(TOP_DIR)/7_global_route.odb,$(TOP_DIR))
 	cat $(TOP_DIR)/reports/route_timing.txt
+
+# Top hold repair on the routed and extracted layout, for the misses that detailed routing leaves
+TOP_ECO_HOLD_MARGIN := 5
+TOP_ECO_BUFFER_PERCENT := 2
+export TOP_ECO_HOLD_MARGIN TOP_ECO_BUFFER_PERCENT
+
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/6_route.def flow/stages/top_eco.tcl $(STAGE_SCRIPTS) flow/report_corners.tcl $(TOP_SDC) \
+	  $(TOP_PART_VIEWS) --value "$(FILL_CELLS) $(TOP_ROUTE_TIME_LIMIT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_BUFFER_PERCENT) $(TOP_CTS_CORNERS)"
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/eco.stamp
+	$(call run_stage,top_eco,$(TOP),$(TOP_DIR)/6_route.odb,$(TOP_DIR))
+	cat $(TOP_DIR)/reports/eco_before.txt $(TOP_DIR)/reports/eco_timing.txt
 
 # The PHY is a black box without a layout, and the kit ships none for the partitions' memories
 $(TOP_DIR)/gds.stamp: $(TOP_DIR)/6_final.odb $(PART_DIR)/final.gds FORCE
@@ -127,6 +140,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.stamp
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(EXTRA_LEFS_$(TOP)) --gds $(GDS_FILES) $(PART_DIR)/final.gds \
 	  --allow-empty ilkn_phy $(GDS_ALLOW_EMPTY) --blocks $(PART) --out $@ > $(TOP_DIR)/logs/gds.log 2>&1 || (tail -20 $(TOP_DIR)/logs/gds.log; exit 1)
 
-route-top: $(TOP_DIR)/6_final.odb
+route-top: $(TOP_DIR)/6_route.odb
+eco-top: $(TOP_DIR)/6_final.odb
 gds-top: $(TOP_DIR)/6_final.gds
-.PHONY: route-top gds-top
+.PHONY: route-top eco-top gds-top

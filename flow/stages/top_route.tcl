@@ -49,8 +49,8 @@ puts "route: $violations violations by the checker"
 
 # Write the routed layout before extraction, which drops the router's patches
 source $::env(FLOW_SCRIPTS)/checks.tcl
-write_stage 6_final
-write_verilog $::env(FLOW_OUT)/6_final.v
+write_stage 6_route
+write_verilog $::env(FLOW_OUT)/6_route.v
 
 # Time the extracted layout at both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

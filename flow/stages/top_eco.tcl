@@ -1,0 +1,86 @@
+# Top hold repair on the routed layout
+
+set ::env(FLOW_CORNER) $::env(TOP_CTS_CORNERS)
+set ::clock_tree_built 1
+source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/report_corners.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_propagated_clock [all_clocks]
+file mkdir $::env(FLOW_OUT)/reports
+
+# Time the routed layout on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_corners $::env(FLOW_OUT)/reports/eco_before.txt
+
+# Keep every placed cell where it is, so that only the repair's new cells move
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getPlacementStatus]
+}
+
+# Repair the hold misses that routing left, with the scan enable free as in the earlier repairs
+remove_fillers
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_missed_only -max_buffer_percent $::env(TOP_ECO_BUFFER_PERCENT)
+
+# Legalize the new cells around the locked ones
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend added $inst
+  }
+}
+puts "eco: [llength $added] cells added"
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} { $inst setPlacementStatus [dict get $before $name] }
+}
+check_placement -verbose
+
+# Take the wires off every net that an added cell touches, which the router then routes again
+set touched [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Fill the rows again, then route the open nets in detail
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+global_route -congestion_report_file $::env(FLOW_OUT)/reports/congestion_eco.rpt
+lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+detailed_route -output_drc $::env(FLOW_OUT)/reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+  -droute_time_limit $::env(TOP_ROUTE_TIME_LIMIT) -verbose 1
+set check $::env(FLOW_OUT)/reports/eco_drc_check.rpt
+drt::check_drc -output_file $check
+set text [open $check]
+set violations [regexp -all -line {^violation type:} [read $text]]
+close $text
+puts "eco: $violations violations by the checker"
+
+# Write the final layout before extraction, which drops the router's patches
+source $::env(FLOW_SCRIPTS)/checks.tcl
+write_stage 6_final
+write_verilog $::env(FLOW_OUT)/6_final.v
+
+# Time the repaired layout at both corners in the mode's own constraints
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_corners $::env(FLOW_OUT)/reports/eco_timing.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(FLOW_OUT)/reports/eco_setup_paths.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(FLOW_OUT)/reports/eco_hold_paths.txt
+if {$violations > 0} { error "eco: $violations violations left, listed in $check" }
