@@ -137,7 +137,7 @@ module cipher_model (
 
   // Stall in runs of one to cipher_stall_max cycles, so that both words in flight after a drop are exercised.
   function automatic bit next_req_ready();
-    if (cycle < cipher_hold_until)
+    if (cycle < cipher_hold_until || cycle < cipher_hold_part[part])
       return 0;
     if (stall_left > 0) begin
       stall_left--;

@@ -26,6 +26,7 @@ package tb_pkg;
   int part_delivered[4];
   int part_long[4];
   int part_bursts[4];
+  int part_error_drops[4];
   int tx_bursts_since_reset;
 
   // random numbers
@@ -381,6 +382,7 @@ package tb_pkg;
   localparam int SPINE_MARGIN = 20;
   int part_abort_low[4];
   int part_abort_high[4];
+  longint last_abort_cycle = -100000;
 
   // Drop every packet open at the far end, because a failed control word aborts them all.
   function automatic void abort_open(string reason);
@@ -390,6 +392,7 @@ package tb_pkg;
         p = open_pkt[c];
         if (!p.must_drop)
           aborted_packets++;
+        last_abort_cycle = cycle;
         part_abort_high[c / 64]++;
         if (p != cur_pkt && !p.must_drop && !p.may_drop && p.spine_cycle >= 0 && cycle - p.spine_cycle >= SPINE_MARGIN)
           part_abort_low[c / 64]++;
@@ -402,6 +405,7 @@ package tb_pkg;
       return;
     if (!p.must_drop)
       aborted_packets++;
+    last_abort_cycle = cycle;
     part_abort_high[p.chan / 64]++;
     mark_drop(p, reason);
   endfunction
@@ -416,6 +420,7 @@ package tb_pkg;
         open_list.delete(i);
         break;
       end
+    note_pending(chan);
   endfunction
 
   // Pick a new packet from the start queue, keeping the queue's order within each channel.
@@ -653,6 +658,8 @@ package tb_pkg;
     // account for what the far end has closed and opened
     if (closing != null) begin
       if (pending_burst_fault == FAULT_EOP_ERROR) begin
+        if (!closing.must_drop && !core_in_reset)
+          part_error_drops[closing.chan / 64]++;
         mark_drop(closing, "EOP with error");
         eop_errors++;
       end
@@ -701,11 +708,15 @@ package tb_pkg;
         void'(fault_q.pop_front());
         cur_burst_bytes = long_bursts == 0 ? 256 + 8 : 256 + 64;
         long_bursts++;
+        if (!p.must_drop && !core_in_reset)
+          part_error_drops[p.chan / 64]++;
         mark_drop(p, "burst over 256 bytes");
         burst_errors++;
       end else if (sop && fault_is(FAULT_SHORT_BURST) && remaining > 64) begin
         void'(fault_q.pop_front());
         cur_burst_bytes = 40;
+        if (!p.must_drop && !core_in_reset)
+          part_error_drops[p.chan / 64]++;
         mark_drop(p, "short burst without EOP");
         burst_errors++;
       end else if (sop && fault_is(FAULT_EOP_ERROR)) begin
@@ -880,6 +891,7 @@ package tb_pkg;
   function automatic void deliver(int chan);
     packet p;
     int found;
+    note_pending(chan);
     found = -1;
     got = tx_bytes[chan];
     for (int i = 0; i < exp_q[chan].size(); i++)
@@ -999,9 +1011,12 @@ package tb_pkg;
         if (xoff && !dut_xoff[ch]) begin
           dut_xoff_cycle[ch] = cycle;
           late_chunks[ch] = open_pkt[ch] != null ? chunks_of(open_pkt[ch].len) : 0;
+          check_open_xoff(ch);
         end
         if (!xoff && dut_xoff[ch])
           xon_cycle[ch] = cycle;
+        if (!xoff)
+          xon_seen_cycle[ch] = cycle;
         dut_xoff[ch] = xoff;
         if (!xoff && open_pkt[ch] == null && cycle > tx_lenient_until
             && cycle - (xon_cycle[ch] > last_activity[ch] ? xon_cycle[ch] : last_activity[ch]) > XON_IDLE_LIMIT) begin
@@ -1061,8 +1076,8 @@ package tb_pkg;
           fail($sformatf("TX word with sync header %b", h));
         end
       end
-    end else if (valid !== 1'b0 && !core_in_reset) begin
-      fail("tx_valid is unknown");
+    end else if (core_reset_taken) begin
+      fail($sformatf("tx_valid is %b, not 1", valid));
     end
     tx_payload_bytes += bytes;
     pending_tx_bytes -= bytes;
@@ -1089,6 +1104,51 @@ package tb_pkg;
   int cipher_latency_spread = 120;
   localparam int PENDING_CAP = 4;
   longint cipher_hold_until = -1;
+  longint cipher_hold_part[4] = '{default: -1};
+
+  // Record the last cycle in which a channel may have been at its pending cap. The bench counts the packets that
+  // the far end has closed and not yet received back, which the partition counts later and releases earlier, and
+  // a packet that may be dropped leaves at an unknown time, so it counts as a full cap.
+  longint near_cap_cycle[256];
+
+  function automatic void note_pending(int chan);
+    int count;
+    count = 0;
+    foreach (exp_q[chan][i])
+      if (exp_q[chan][i].closed && !exp_q[chan][i].delivered)
+        count += exp_q[chan][i].must_drop || exp_q[chan][i].may_drop ? PENDING_CAP : 1;
+    if (count >= PENDING_CAP)
+      near_cap_cycle[chan] = cycle;
+  endfunction
+
+  // A channel with an open packet is put in XOFF only at its pending cap. The decision fell between the last
+  // calendar slot that showed the channel XON on our TX pins, less the framer's 5 cycles and the partition's 4 to
+  // the top, and this slot. Judge only a packet that was open in the partition through all of that time and had
+  // not yet held XON for XON_IDLE_CYCLES since its start, counted from its SOP at our RX pins with up to 12 cycles
+  // to the partition.
+  localparam int DECISION_MARGIN = 30;
+  localparam int OPEN_XOFF_TO = 270;
+  longint xon_seen_cycle[256];
+  int open_xoff_checks;
+
+  function automatic void check_open_xoff(int chan);
+    packet p;
+    longint decided_after;
+    p = open_pkt[chan];
+    if (p == null || core_in_reset || cycle <= tx_lenient_until)
+      return;
+    if (p.must_drop || p.may_drop || cycle <= space_risk_until[chan / 64])
+      return;
+    note_pending(chan);
+    decided_after = xon_seen_cycle[chan] - DECISION_MARGIN;
+    if (decided_after < p.sop_cycle + 12 || cycle - p.sop_cycle > OPEN_XOFF_TO)
+      return;
+    open_xoff_checks++;
+    if (near_cap_cycle[chan] >= decided_after || last_abort_cycle >= p.sop_cycle - DECISION_MARGIN)
+      return;
+    fail($sformatf("channel %0d was put in XOFF with packet %0d open for %0d cycles and below its pending cap", chan,
+                   p.id, cycle - p.sop_cycle));
+  endfunction
   int cipher_error_every;
   int cipher_long_every;
   int cipher_change_every;
@@ -1219,6 +1279,7 @@ package tb_pkg;
       part_delivered[p] = 0;
       part_long[p] = 0;
       part_bursts[p] = 0;
+      part_error_drops[p] = 0;
       part_abort_low[p] = 0;
       part_abort_high[p] = 0;
     end
@@ -1486,6 +1547,7 @@ package tb_pkg;
       handle_pending[c] = -1;
       dut_xoff[c] = 1;
       dut_xoff_cycle[c] = -1000;
+      near_cap_cycle[c] = -100000;
     end
     axi_idle();
   endfunction

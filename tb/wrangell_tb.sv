@@ -332,6 +332,7 @@ module wrangell_tb;
 
   // Compare the counters with what the bench saw since the last core reset.
   bit overruns_allowed;
+  bit malformed_allowed;
 
   task automatic check_counters();
     logic [31:0] data;
@@ -352,6 +353,9 @@ module wrangell_tb;
       expect_reg(part_addr(p, PART_OUT_PACKETS), part_delivered[p], $sformatf("OUT_PACKETS of partition %0d", p));
       expect_reg(part_addr(p, PART_OUT_BURSTS), part_bursts[p], $sformatf("OUT_BURSTS of partition %0d", p));
       expect_reg(part_addr(p, PART_IN_LONG_DROPS), part_long[p], $sformatf("IN_LONG_DROPS of partition %0d", p));
+      expect_reg(part_addr(p, PART_IN_ERROR_DROPS), part_error_drops[p], $sformatf("IN_ERROR_DROPS of partition %0d", p));
+      if (!malformed_allowed)
+        expect_reg(part_addr(p, PART_IN_MALFORMED), 0, $sformatf("IN_MALFORMED of partition %0d", p));
       if (!overruns_allowed) begin
         read_reg(part_addr(p, PART_IN_ABORT_DROPS), data);
         if (part_abort_high[p] > 0)
@@ -408,6 +412,8 @@ module wrangell_tb;
     note("checking the counters");
     check_counters();
     final_checks();
+    if (open_xoff_checks > 0)
+      note($sformatf("%0d XOFFs of channels with a packet open were judged against the pending cap", open_xoff_checks));
     if (xoff_events > 0)
       $display("FIGURE xoff_cycles %0d", worst_xoff < 0 ? 0 : worst_xoff);
     $display("FIGURE cycles %0d", cycle);
@@ -588,40 +594,80 @@ module wrangell_tb;
     join
     feed_stop = 0;
 
-    // Hold every channel of the partition in XOFF with one packet offered on each, until held packets take all
-    // of its tags. Each of them is then the oldest of its channel, whose view egress checks before a burst, and
-    // once every view shows the XOFF the merge must discard nothing.
+    // Hold every channel of two partitions in XOFF with one packet offered on each, until held packets take all
+    // of their tags, while the other two partitions' channels stay XON. Each held packet is then the oldest of
+    // its channel, whose view egress checks before a burst, and once every view shows the XOFF the merge must
+    // discard nothing. Then half of the held channels are released and fed, so that tags are allocated to XON
+    // channels beside tags still held for XOFF ones.
     drain(2000);
-    note("xoff: holding every channel of partition 0 in XOFF with one packet on each");
-    for (int c = 0; c < 64; c++) begin
+    for (int pair = 0; pair < 2; pair++)
+      hold_partitions(2 * pair);
+    rate_valid = 32;
+  endtask
+
+  task automatic hold_partitions(int first);
+    logic [31:0] discards_before;
+    logic [31:0] discards_after;
+    logic [31:0] status;
+    int base;
+    base = 64 * first;
+    note($sformatf("xoff: holding every channel of partitions %0d and %0d in XOFF with one packet on each", first,
+                   first + 1));
+    for (int c = base; c < base + 128; c++) begin
       fe_xoff[c] = 1;
-      queue_packet(c, 320);
+      queue_packet(c, 600);
+      start_q[start_q.size() - 1].filler = 1;
     end
     xoff_events++;
     send_calendar_now();
     cycles(300);
     read_reg(REG_TX_DISCARDS, discards_before);
-    begin
-      logic [31:0] status;
+    for (int p = first; p < first + 2; p++) begin
       status = 0;
       for (int waited = 0; waited < 6000 && status[21:16] < 16; waited += 100) begin
         cycles(100);
-        read_reg(part_addr(0, PART_STATUS), status);
+        read_reg(part_addr(p, PART_STATUS), status);
       end
       if (status[21:16] < 16)
-        fail($sformatf("partition 0 holds only %0d tags after 6,000 cycles of XOFF", status[21:16]));
+        fail($sformatf("partition %0d holds only %0d tags after 6,000 cycles of XOFF", p, status[21:16]));
     end
     cycles(300);
     read_reg(REG_TX_DISCARDS, discards_after);
-    note($sformatf("xoff: partition 0 holds all its tags, and the merge discarded %0d bursts meanwhile",
-                   discards_after - discards_before));
+    note($sformatf("xoff: partitions %0d and %0d hold all their tags, and the merge discarded %0d bursts meanwhile",
+                   first, first + 1, discards_after - discards_before));
     if (discards_after != discards_before)
-      fail($sformatf("the merge discarded %0d bursts while every channel of partition 0 had been in XOFF for 300 cycles",
-                     discards_after - discards_before));
-    for (int c = 0; c < 64; c++)
+      fail($sformatf("the merge discarded %0d bursts while every channel of partitions %0d and %0d had been in XOFF for 300 cycles",
+                     discards_after - discards_before, first, first + 1));
+
+    // Release the odd calendar blocks of both partitions and feed them, then hold them again and release the even
+    // ones, so that tags held for either half meet allocations of XON channels.
+    for (int half = 0; half < 2; half++) begin
+      note($sformatf("xoff: releasing the %s calendar blocks", half == 0 ? "odd" : "even"));
+      for (int c = base; c < base + 128; c++)
+        fe_xoff[c] = (c / 16) % 2 == half;
+      send_calendar_now();
+      fork
+        feed_until(cycle + 1000, base + 16 * (1 - half), 16, 64, 448);
+        feed_until(cycle + 1000, base + 16 * (3 - half), 16, 64, 448);
+        feed_until(cycle + 1000, base + 16 * (5 - half), 16, 64, 448);
+        feed_until(cycle + 1000, base + 16 * (7 - half), 16, 64, 448);
+        begin
+          // bursts of the blocks held again may meet the new XOFF at the merge
+          cycles(half == 0 ? 0 : 300);
+          read_reg(REG_TX_DISCARDS, discards_before);
+        end
+      join
+      read_reg(REG_TX_DISCARDS, discards_after);
+      if (discards_after != discards_before)
+        fail($sformatf("the merge discarded %0d bursts while half of the calendar blocks of partitions %0d and %0d were held in XOFF",
+                       discards_after - discards_before, first, first + 1));
+    end
+
+    // withdraw the held packets that never started, and drain
+    withdraw_filler();
+    for (int c = base; c < base + 128; c++)
       fe_xoff[c] = 0;
     send_calendar_now();
-    rate_valid = 32;
     note("xoff: released, draining");
     drain(3000);
   endtask
@@ -637,6 +683,7 @@ module wrangell_tb;
     cipher_long_every = 23;
     cipher_change_every = 31;
     cipher_stray_every = 37;
+    malformed_allowed = 1;
     set_some_handles(2);
     watched = 200;
     fe_xoff[watched] = 1;
@@ -745,6 +792,9 @@ module wrangell_tb;
     max_open = 4;
     set_some_handles(2);
     chan = 64 * 2 + 5;
+
+    // Words of bursts cut by a core reset can count as malformed in a partition, so IN_MALFORMED is not judged here.
+    malformed_allowed = 1;
 
     // Hold channel 1 in XOFF at our TX with packets queued, so that it is at its pending cap when the core reset
     // comes. Admission grants it among the first after the reset, and its packets must then arrive.
@@ -883,12 +933,23 @@ module wrangell_tb;
         if (resp !== RESP_OKAY)
           fail($sformatf("write to a read-only counter answered %b", resp));
         expect_read(REG_RX_ABORTS, 0, RESP_OKAY, "RX_ABORTS after a write");
+        for (int p = 0; p < 4; p++) begin
+          chan = 64 * p + 7 + 13 * p;
+          set_handle(chan, 16'h3c5a);
+          handle_write_begin(chan, 16'h3c77);
+          axi_write(handle_addr(chan), 32'hffff_9977, resp, 4'b0001);
+          handle_write_end(chan, resp === RESP_OKAY);
+          expect_read(handle_addr(chan), 32'h3c77, RESP_OKAY, "handle after a write of its low byte");
+          handle_write_begin(chan, 16'ha577);
+          axi_write(handle_addr(chan), 32'h1234_a5ff, resp, 4'b0010);
+          handle_write_end(chan, resp === RESP_OKAY);
+          expect_read(handle_addr(chan), 32'ha577, RESP_OKAY, "handle after a write of its high byte");
+          axi_write(handle_addr(chan), 32'hffff_ffff, resp, 4'b1100);
+          if (resp !== RESP_OKAY)
+            fail($sformatf("handle write with strobes 1100 answered %b", resp));
+          expect_read(handle_addr(chan), 32'ha577, RESP_OKAY, "handle after a write of bits 31:16 alone");
+        end
         chan = 250;
-        set_handle(chan, 16'h3c5a);
-        handle_write_begin(chan, 16'h3c77);
-        axi_write(handle_addr(chan), 32'hffff_9977, resp, 4'b0001);
-        handle_write_end(chan, resp === RESP_OKAY);
-        expect_read(handle_addr(chan), 32'h3c77, RESP_OKAY, "handle after a write of its low byte");
         handle_write_begin(chan, 16'h0ff0);
         fork
           axi_write(handle_addr(chan), 32'h0ff0, resp);
@@ -1012,6 +1073,13 @@ module wrangell_tb;
     note("short: 88-byte packets at 25 of 32 word groups after the overrun");
     feed_until(cycle + 500, 0, 256, 88);
     drain(3000);
+
+    // Packets that fit one spine word and one request word, at half the PHY rate, where each takes a spine cycle
+    // for at most two PHY slots.
+    rate_valid = 16;
+    note("short: packets of 8 to 32 bytes at 16 of 32 word groups");
+    feed_until(cycle + 1000, 0, 256, 8, 24);
+    drain(3000);
   endtask
 
   // admission: 2,048-byte packets opening on every channel of an empty partition
@@ -1025,10 +1093,59 @@ module wrangell_tb;
       queue_packet(192 + c, 2048);
     for (int c = 0; c < 32; c++)
       queue_packet(192 + c, 2048);
+    fork
+      fill_with_drops(0);
+    join_none
     while (start_q.size() > 0)
       cycles(100);
+    wait (fill_done);
     drain(4000);
   endtask
+
+  // Hold a partition's request side so that completed 256-byte packets fill its reassembly buffer from the lowest
+  // chunks, and once about 28 chunks are in use offer a packet over 2,048 bytes on each channel, at most one per
+  // channel. These take the next chunks and are dropped with them, and no abort follows in this run, so that only
+  // the drops can return those chunks before the drain.
+  bit fill_done;
+
+  task automatic fill_with_drops(int part);
+    logic [31:0] status;
+    bit long_sent[64];
+    int base;
+    base = 64 * part;
+    note($sformatf("admission: partition %0d holds its requests while 256-byte packets fill it", part));
+    cipher_hold_part[part] = longint'(1) << 60;
+    status = 64;
+    for (int waited = 0; waited < 3000 && status[6:0] > 36; waited += 16) begin
+      for (int c = base; c < base + 64; c++)
+        if (!queued_on(c)) begin
+          queue_packet(c, 256);
+          start_q[start_q.size() - 1].filler = 1;
+        end
+      cycles(16);
+      if (waited % 64 == 0)
+        read_reg(part_addr(part, PART_STATUS), status);
+    end
+    note($sformatf("admission: %0d chunks free in partition %0d, offering packets over 2,048 bytes", status[6:0], part));
+    withdraw_filler();
+    for (longint stop = cycle + 1500; cycle < stop;) begin
+      for (int c = 0; c < 64; c++)
+        if (!long_sent[c] && !dut_xoff[base + c] && !queued_on(base + c)) begin
+          queue_too_long(base + c);
+          long_sent[c] = 1;
+        end
+      cycles(16);
+    end
+    cipher_hold_part[part] = -1;
+    fill_done = 1;
+  endtask
+
+  function automatic bit queued_on(int chan);
+    foreach (start_q[i])
+      if (start_q[i].chan == chan)
+        return 1;
+    return 0;
+  endfunction
 
   // replay: XON that follows an XOFF before the channel's next burst reaches the merge
   task automatic run_replay();
