@@ -24,7 +24,7 @@ The flat timing check needs the sign-off runs of both levels as well.
    * - ``check-clocks``
      - ``scripts/check_clock_tree.tcl``, ``scripts/check_clocks.py``
      - ``6_cts.odb`` of each level
-     - Insertion from ``clk_out`` at most 600 ps, skew at most 100 ps across both levels
+     - Insertion from ``clk_out`` at most 600 ps, skew at most 100 ps across both levels, SRAM clock lead 0 to 100 ps
    * - ``check-scan``
      - ``scripts/check_scan.py``
      - ``5_place.v`` and ``chains.tcl`` of each level
@@ -60,7 +60,10 @@ The PHY's own pins are the root's source and are not sinks, and the register sla
 
 - Insertion: the latest late arrival at any register or macro clock pin, against 600 ps.
 - Skew: the spread of late arrivals over the register clock pins, against 100 ps.
-- Memory lead: how far each SRAM clock pin arrives ahead of the registers' mean, which must lie between 0 and 100 ps, because the SRAM branches are built about 50 ps early on purpose.
+- Memory lead: how far each SRAM clock pin arrives ahead of the mean of the registers that launch into its inputs, which must lie between 0 and 100 ps, because each SRAM branch is built about 50 ps ahead of the flops that drive it. The lead over the mean of all the partition's registers is printed beside it for reference.
+
+The clock tree script writes the launching registers' mean arrival for each SRAM clock pin, and an SRAM without one stops the check.
+The check was seen to fail on a report without those lines (``cannot run: no launching registers``), on one with a launching mean moved to 500 ps (lead 236.5 ps), and on the partition of commit ``ce00b48``, whose two bank 1 high macros led by 133.9 and 159.6 ps.
 
 A sink with no buffer between it and the root fails the check, so that a database without a tree never passes on ideal or unbuffered arrivals.
 
@@ -228,5 +231,4 @@ The check was seen to fail on each of these inputs, with the reason in the summa
    * - A report with its last section removed, given to the judge alone
      - ``no hold_boundary paths section``
 
-Not yet run: the check on sign-off's extracted parasitics and routed netlists, which don't exist yet, so no run has reached ``PASS``.
-The code path with propagated clocks was run once on the placed netlists and their estimates, where the unbuilt clock nets give slacks of about -140 ns, so it shows only that the sessions finish.
+The check on sign-off's extracted parasitics and routed netlists first ran on commit ``9084d22`` and passed at every mode and corner (setup +29.8 ps at SS, hold +1.4 ps at FF), as recorded among the runs.

@@ -64,7 +64,10 @@ Clocks and modes
      - reference of the cipher link budgets
 
 The PHY's timing views carry a zero-delay arc from ``refclk`` to ``clk_out``, which models a PLL locked in phase with its reference.
-The clock is therefore created on ``phy_refclk`` and propagates through the PHY, and ``clk_out`` is the clock root from which insertion is measured.
+The clock is created on the PHY's ``clk_out`` pin, the PLL output, which is also the root from which insertion is measured.
+It is not created on ``phy_refclk``, because the PHY's RX and TX arcs make ``clk_out`` a clock pin of the PHY's own, and the timer ends the common part of two clock paths at such a pin.
+A clock that passes through the PHY therefore gets almost no reconvergence credit below ``clk_out``, which read as 36.5 ps of false hold misses on the routed top.
+Because the arc has zero delay, the edges at ``clk_out`` are those of ``phy_refclk``.
 In shift mode the PLL is bypassed, which the same arc models.
 
 There are two modes.
