@@ -15,18 +15,19 @@ switch -- $mode {
 }
 set links {0 1 2 3}
 
-# Core clock at the PLL output, the PHY's clk_out
-# The clock is created here and not on phy_refclk: the PHY's RX and TX arcs make clk_out a clock pin of the PHY's own, and the
-# timer ends the common clock path at such a pin, which cut the reconvergence credit of same-branch hold paths from 45 ps to 1 ps.
-# The arc from refclk to clk_out has zero delay, so the edges are the reference's.
-create_clock -name core_clk -period $core_period [get_pins u_phy/clk_out]
+# PHY reference, and the core clock at the PLL output, the PHY's clk_out
+# core_clk is generated on clk_out rather than created on phy_refclk: the PHY's RX and TX arcs make clk_out a clock pin of
+# the PHY's own, and the timer ends the common part of two clock paths at such a pin, which cut the reconvergence credit
+# of same-branch hold paths from 45 ps to 1 ps. The reference clock stops at clk_out, so every register sees core_clk alone.
+create_clock -name phy_refclk -period $core_period [get_ports phy_refclk]
+create_generated_clock -name core_clk -source [get_ports phy_refclk] -divide_by 1 [get_pins u_phy/clk_out]
 
 # Register slave clock
 create_clock -name axi_clk -period $axi_period [get_ports axi_aclk]
 
 # Forwarded cipher link clocks
 foreach p $links {
-  create_generated_clock -name cipher${p}_clk -source [get_pins u_phy/clk_out] -divide_by 1 [get_ports cipher${p}_clk]
+  create_generated_clock -name cipher${p}_clk -source [get_pins u_phy/clk_out] -master_clock core_clk -divide_by 1 [get_ports cipher${p}_clk]
 }
 
 set_clock_uncertainty -setup 30 [all_clocks]

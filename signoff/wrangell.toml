@@ -22,6 +22,13 @@ output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The PHY's reference, from which core_clk is generated at clk_out
+[[timing.clock]]
+name = "phy_refclk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
 [[timing.clock]]
 name = "cipher*_clk"
 modes = ["func"]
