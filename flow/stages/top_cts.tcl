@@ -211,6 +211,22 @@ foreach port [get_ports] {
   incr port_buffers
 }
 puts "top cts: $port_buffers ports given a buffer"
+
+# Put a buffer at each partition scan output, whose chain-end flop drives the partition's own wire to the pin and
+# cannot also take the top's wire within the slew limit
+set scan_buffers 0
+foreach pin [get_pins -of [get_cells -filter "ref_name == $::env(TOP_PART)" *] -filter "direction == output"] {
+  if {![string match scan_out* [get_property $pin lib_pin_name]]} continue
+  set loads {}
+  foreach load [get_pins -quiet -of [get_nets -of $pin] -filter "direction == input"] { lappend loads [get_full_name $load] }
+  foreach port [get_ports -quiet -of [get_nets -of $pin] -filter "direction == output"] { lappend loads [get_full_name $port] }
+  if {![llength $loads]} continue
+  set buffer [insert_buffer -buffer_cell $::env(TOP_SCAN_BUFFER) -load_pins $loads -location [pin_xy $block [get_full_name $pin]] \
+    -buffer_name scan_buffer -net_name scan_net]
+  set_dont_touch $buffer
+  incr scan_buffers
+}
+puts "top cts: $scan_buffers partition scan outputs given a buffer"
 detailed_placement
 
 # Time the ports against the built tree, then repair
