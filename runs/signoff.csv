@@ -1,17 +1,17 @@
 name,figure,value
-wrangell_part,bench_cycles,10035
+wrangell_part,bench_cycles,10323
 wrangell_part,bench_rx_gbps,244.2
 wrangell_part,bench_tx_gbps,229.8
 wrangell_part,bench_xoff_cycles,16
-wrangell_part,cell_area_um2,8578
+wrangell_part,cell_area_um2,8585.49
 wrangell_part,core_area_um2,36358.8
 wrangell_part,die_area_um2,36358.8
 wrangell_part,excepted_endpoints,0
 wrangell_part,exceptions,1
-wrangell_part,hold_slack_ns,0.001813
+wrangell_part,hold_slack_ns,0.00218
 wrangell_part,period_ns,1
-wrangell_part,power_mw,93.4241
-wrangell_part,setup_slack_ns,0.056745
+wrangell_part,power_mw,93.3722
+wrangell_part,setup_slack_ns,0.077322
 wrangell_part,synth_cells,43769
 wrangell_part,timed_endpoints,59578
-wrangell_part,wire_length_um,456193
+wrangell_part,wire_length_um,455965
