@@ -70,13 +70,20 @@ for {set i 1} {$i <= $count} {incr i} {
   lappend trunk [list $spine_x [expr {$root_y + ($centre_y - $root_y) * $i / $count}]]
 }
 
-# Insert the trunk's buffers from the root outwards, each taking every load of the net before it
+# Insert the trunk's buffers from the root outwards; the first takes every load, and the later ones leave the top's
+# own sinks at the foot of the spine, because most of them sit in the bottom band and a root at the middle would clock
+# them some 60 ps later than the partitions need (insertion 608.7 ps against 600 at commit c1f1a13)
+set own_sinks [dict create]
+foreach pin $top_sinks { dict set own_sinks $pin 1 }
 set trunk_cells {}
 set net $root_net
 foreach point $trunk {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    if {[$iterm isOutputSignal]} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {[llength $trunk_cells] && [dict exists $own_sinks $name]} continue
+    lappend loads $name
   }
   set cell [insert_buffer -buffer_cell $::env(TOP_TRUNK_BUFFER) -load_pins $loads -location $point \
     -buffer_name clk_trunk -net_name clk_trunk]
@@ -110,8 +117,8 @@ set trunk_nets [list [$root_net getName]]
 foreach inst $trunk_cells { lappend trunk_nets [[[$inst findITerm Y] getNet] getName] }
 set_net_routing -layers $::env(TOP_TRUNK_LAYERS) $trunk_nets
 
-# Hang the top's own sinks on a root of their own at the middle, for the tree builder
-set cell [insert_buffer -buffer_cell $::env(TOP_TRUNK_BUFFER) -load_pins $top_sinks -location [list $spine_x $centre_y] \
+# Hang the top's own sinks on a root of their own at the foot of the spine, for the tree builder
+set cell [insert_buffer -buffer_cell $::env(TOP_TRUNK_BUFFER) -load_pins $top_sinks -location [lindex $trunk 0] \
   -buffer_name clk_top_root -net_name clk_top_root]
 set top_root [$block findInst [get_full_name $cell]]
 set top_root_net [[$top_root findITerm Y] getNet]
