@@ -231,4 +231,4 @@ The check was seen to fail on each of these inputs, with the reason in the summa
    * - A report with its last section removed, given to the judge alone
      - ``no hold_boundary paths section``
 
-The check on sign-off's extracted parasitics and routed netlists first ran on commit ``9084d22`` and passed at every mode and corner (setup +29.8 ps at SS, hold +1.4 ps at FF), as recorded among the runs.
+The check on sign-off's extracted parasitics and routed netlists first ran on commit ``9084d22``, and on commit ``30b65d2`` it passed at every mode and corner (setup +32.5 ps at SS, hold +2.9 ps at FF), as recorded among the runs.

@@ -693,8 +693,9 @@ Clock
 -----
 
 The clock trunk runs from ``clk_out`` on the PHY's right edge along the bottom band and up the spine, with a tap at each partition's clock pin.
+The top's own registers hang on a root of their own at the foot of the spine, because 69% of them sit below its middle (median height 288 um), and a root at the middle clocked them about 40 ps later and pushed insertion over its limit.
 The partitions are identical, so the top balances the four pins and its own flops against one partition's latency.
 Insertion from ``clk_out`` is limited to 600 ps, and skew to 100 ps across both levels.
-The built trees of commit ``1fad2e9`` reach the partitions' clock pins at 212 ps and the top's own registers at 492 to 518 ps, and a partition's latest register 338.9 ps behind its clock pin, so that register sits 551.3 ps from ``clk_out`` and the registers of both levels spread over 59.3 ps (``make check-clocks``, slow corner, placement parasitics).
-The SRAM clock pins are built about 50 ps ahead of their input registers at the fast corner, which is 47 to 151 ps ahead of the registers' mean at the slow corner, more than the plan's figure.
+The built trees of commit ``30b65d2`` reach the partitions' clock pins at 227 ps, and a partition's latest register 338.9 ps behind its clock pin, so that register sits 566.1 ps from ``clk_out`` and the registers of both levels spread over 60.2 ps (``make check-clocks``, slow corner, placement parasitics).
+Each SRAM clock pin is hung about 50 ps ahead of the registers that launch into its inputs at the fast corner, and delay buffers beside the pin take up what the tree's nets leave, so that the leads at the slow corner are 54.5 to 97.7 ps.
 Each partition drives its ``clink_clk`` pin from its own tree at the insertion of its cipher link flops.

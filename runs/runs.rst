@@ -187,3 +187,80 @@ Records of the runs that decided something stand beside this table.
      - not judged
      - 11,150
      - ``signoff_top_1.rst``
+   * - timing 1 (--only)
+     - ``80f90a7``
+     - top
+     - sign-off timing, crossings
+     - pass
+     - 0
+     - pass
+     - 0
+     - -
+     - -
+     - ``signoff_top_2.rst``
+   * - route-top 4, ECO
+     - ``9084d22``
+     - top
+     - GDS, hold ECO
+     - +20.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - -
+     - ``signoff_top_2.rst``
+   * - timing 3 (--only)
+     - ``9084d22``
+     - top
+     - sign-off timing, crossings, LVS, DRC
+     - +36.1
+     - 0
+     - +1.3
+     - 0
+     - 13,080 (M4.W.3)
+     - -
+     - ``signoff_top_2.rst``
+   * - flat timing 1
+     - ``9084d22``
+     - both
+     - flat, extracted
+     - +29.8
+     - 0
+     - +1.4
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``
+   * - sign-off 4 (whole)
+     - ``07ec753``
+     - partition
+     - SIGNOFF PASS
+     - +77.3
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 8,585
+     - ``signoff_top_2.rst``
+   * - route-top 5, ECO
+     - ``30b65d2``
+     - top
+     - GDS, hold ECO
+     - +24.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 11,275
+     - ``signoff_top_2.rst``
+   * - flat timing 2
+     - ``30b65d2``
+     - both
+     - flat, extracted
+     - +32.5
+     - 0
+     - +2.9
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``

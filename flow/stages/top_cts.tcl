@@ -71,8 +71,8 @@ for {set i 1} {$i <= $count} {incr i} {
 }
 
 # Insert the trunk's buffers from the root outwards; the first takes every load, and the later ones leave the top's
-# own sinks at the foot of the spine, because most of them sit in the bottom band and a root at the middle would clock
-# them some 60 ps later than the partitions need (insertion 608.7 ps against 600 at commit c1f1a13)
+# own sinks at the foot of the spine, because most of them sit below the middle and a root at the middle clocked them
+# some 40 ps later, which the balance passed on to the partitions (insertion 608.7 ps against 600 at commit c1f1a13)
 set own_sinks [dict create]
 foreach pin $top_sinks { dict set own_sinks $pin 1 }
 set trunk_cells {}
