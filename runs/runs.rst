@@ -264,3 +264,14 @@ Records of the runs that decided something stand beside this table.
      - -
      - -
      - ``flat_timing.rst``
+   * - sign-off 2 (whole)
+     - ``30b65d2``
+     - top
+     - all checks pass; FAIL on three stale pending rows
+     - +39.9
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 11,275
+     - ``signoff_top_2.rst``

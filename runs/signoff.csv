@@ -1,4 +1,21 @@
 name,figure,value
+wrangell,bench_cycles,10323
+wrangell,bench_rx_gbps,244.2
+wrangell,bench_tx_gbps,229.8
+wrangell,bench_xoff_cycles,16
+wrangell,cell_area_um2,11275.4
+wrangell,core_area_um2,234247
+wrangell,die_area_um2,234266
+wrangell,excepted_endpoints,596
+wrangell,exceptions,9
+wrangell,hold_slack_ns,0.002887
+wrangell,max_delays_ns,1
+wrangell,period_ns,1
+wrangell,power_mw,491.46
+wrangell,setup_slack_ns,0.039926
+wrangell,synth_cells,47950
+wrangell,timed_endpoints,73832
+wrangell,wire_length_um,930556
 wrangell_part,bench_cycles,10323
 wrangell_part,bench_rx_gbps,244.2
 wrangell_part,bench_tx_gbps,229.8

@@ -82,3 +82,43 @@ Second whole run
 ----------------
 
 ``signoff run signoff/wrangell.toml -j 8 --record`` ran on the layout of commit ``30b65d2``.
+Every check that judges the design passed, 28 of them, and the run's verdict was FAIL only because three rows of ``signoff/pending`` named items that the run met::
+
+    FAIL  drc          3 of 4 items passed, 3216 s
+            fail pending/*: nothing fails under the pending row wrangell:drc: remove the row
+            note: the deck ran on 484 of the die's 2418 windows; --seed draws others
+            note: 361542 markers lie in 13 rules that stock blocks break too, and are not judged
+    FAIL  levels       1 of 2 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL wrangell (not signed off): 28 passed; failed: drc, levels, record; not applicable: frozen, antenna, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First whole run, ``92e5a82``
+     - Second whole run, ``30b65d2``
+   * - Setup at SS
+     - -9.4 ps
+     - +39.9 ps
+   * - Hold at FF
+     - -32.5 ps
+     - +2.9 ps
+   * - DRC
+     - out of memory
+     - no marker outside the stock classes, 484 windows
+   * - Mutants, all and control
+     - 22 and 12
+     - 27 and 16
+   * - IR drop at the PHY
+     - 1.81%
+     - 1.82% (VSS)
+   * - Power, workload at TT
+     -
+     - 491.5 mW
+   * - Cells at synthesis
+     - 47,838
+     - 47,950
+
+The three rows were then removed, and the run was repeated on the same layout with ``--record``, so that the top's row of ``runs/signoff.csv`` is that of a run without them.
+Before that run, a comment in ``flow/stages/top_cts.tcl`` was corrected, which made ``make`` redo the top from its clock tree: the rebuilt ``6_final.def`` and ``6_final.gds`` were byte for byte those of commit ``30b65d2`` (SHA-256 ``6d29184f...`` and ``4fda2ccf...``).
