@@ -275,3 +275,14 @@ Records of the runs that decided something stand beside this table.
      - 0
      - 11,275
      - ``signoff_top_2.rst``
+   * - sign-off 3 (whole)
+     - ``5edb418``
+     - top
+     - SIGNOFF PASS
+     - +39.9
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 11,275
+     - ``signoff_top_2.rst``

@@ -122,3 +122,15 @@ Every check that judges the design passed, 28 of them, and the run's verdict was
 
 The three rows were then removed, and the run was repeated on the same layout with ``--record``, so that the top's row of ``runs/signoff.csv`` is that of a run without them.
 Before that run, a comment in ``flow/stages/top_cts.tcl`` was corrected, which made ``make`` redo the top from its clock tree: the rebuilt ``6_final.def`` and ``6_final.gds`` were byte for byte those of commit ``30b65d2`` (SHA-256 ``6d29184f...`` and ``4fda2ccf...``).
+
+Third whole run
+---------------
+
+``signoff run signoff/wrangell.toml -j 8 --record`` on commit ``5edb418``, with ``signoff/pending`` empty and the same layout, gave the same figures as the second run::
+
+    PASS  mutants      2 of 2 items passed, 2721 s
+    PASS  drc          3 of 3 items passed, 3141 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS wrangell: 30 passed; not applicable: frozen, antenna, faults, record
+
