@@ -1,13 +1,14 @@
 -- Cipher link message model
 
 const
-  CHANS: 2;
+  CHANS: 3;
   TAGS: 3;
   CHUNKS: 4;
   CAP: 2;
+  SHARED: 1;
   MAXRES: 2;
   SEQS: 3;
-  QLEN: 2;
+  QLEN: 3;
   FIFO: 2;
 
 type
@@ -43,6 +44,7 @@ type
     chunk: array [part_t] of chunk_t;
     bursts: count_t;
     bad: boolean;
+    shared: boolean;
   end;
 
   cluster_entry_t: record
@@ -91,7 +93,10 @@ var
   -- far end
   far_xoff: array [chan_t] of boolean;
   part_xoff: array [chan_t] of boolean;
-  held: boolean;
+  held: array [chan_t] of boolean;
+
+  -- own places
+  own: array [chan_t] of boolean;
   far_seq: array [chan_t] of seq_t;
   far_part: array [chan_t] of count_t;
 
@@ -131,18 +136,40 @@ begin
   return n;
 end;
 
--- head of its channel in the queue and channel under its cap
+-- packets in flight on shared places
+function shared_in_use(): 0..TAGS;
+var n: 0..TAGS;
+begin
+  n := 0;
+  for t: tag_t do
+    if tags[t].state != T_FREE then
+      if tags[t].shared then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function own_free(c: chan_t): boolean;
+begin
+  return !own[c] & !part_xoff[c];
+end;
+
+-- head of its channel in the queue, channel under its cap, and a place for the packet
 function eligible(i: qindex_t): boolean;
+var c: chan_t;
 begin
   if i >= queued then
     return false;
   end;
+  c := queue[i].chan;
   for j: qindex_t do
-    if j < i & queue[j].chan = queue[i].chan then
+    if j < i & queue[j].chan = c then
       return false;
     end;
   end;
-  return in_flight(queue[i].chan) < CAP;
+  return in_flight(c) < CAP & (own_free(c) | shared_in_use() < SHARED);
 end;
 
 function oldest_eligible(): 0..QLEN;
@@ -167,7 +194,10 @@ begin
 end;
 
 procedure release_tag(t: tag_t);
+var c: chan_t; was_shared: boolean;
 begin
+  c := tags[t].pkt.chan;
+  was_shared := tags[t].shared;
   for p: part_t do
     if p < tags[t].pkt.size then
       undefine store[tags[t].chunk[p]];
@@ -176,6 +206,9 @@ begin
   end;
   undefine tags[t];
   tags[t].state := T_FREE;
+  if !was_shared then
+    own[c] := false;
+  end;
 end;
 
 -- take one ack or retry in egress
@@ -218,7 +251,6 @@ begin
   undefine store;
   undefine fifo;
   fifo_count := 0;
-  held := false;
   for c: chan_t do
     arrival_seq[c] := 0;
     release_seq[c] := 0;
@@ -226,16 +258,21 @@ begin
     far_part[c] := 0;
     far_xoff[c] := false;
     part_xoff[c] := false;
+    held[c] := false;
+    own[c] := false;
     discard[c] := false;
     undefine egress[c];
     egress[c].busy := false;
   end;
+  held[1] := true;
+  far_xoff[1] := true;
+  part_xoff[1] := true;
 end;
 
--- complete a packet in reassembly; only channel 1 carries long packets
+-- complete a packet in reassembly; only channel 2 carries long packets, channel 1 has one packet and channel 0 two
 ruleset c: chan_t; s: size_t do
   rule "packet complete"
-    queued < QLEN & queued_on(c) = 0 & (c = 1 | s = 1)
+    queued < QLEN & queued_on(c) = 0 & (c = 2 | s = 1) & (c != 1 | arrival_seq[1] = 0) & (c != 0 | arrival_seq[0] < 2)
   ==>
   begin
     queue[queued].chan := c;
@@ -266,6 +303,10 @@ begin
     end;
   end;
   assert !cluster[t].busy "tag reused while the cluster holds it";
+  tags[t].shared := !own_free(queue[i].chan);
+  if !tags[t].shared then
+    own[queue[i].chan] := true;
+  end;
   tags[t].state := T_ISSUED;
   tags[t].pkt := queue[i];
   tags[t].bad := false;
@@ -408,7 +449,7 @@ end;
 -- far end flow control
 ruleset c: chan_t do
   rule "far end toggles XOFF"
-    !(held & c = 0)
+    c = 2
   ==>
   begin
     far_xoff[c] := !far_xoff[c];
@@ -422,11 +463,12 @@ ruleset c: chan_t do
   end;
 end;
 
+-- channel 0 may be held while it has a packet in flight; channel 1 is held from the start
 rule "far end holds channel 0 in XOFF"
-  !held
+  !held[0] & in_flight(0) > 0
 ==>
 begin
-  held := true;
+  held[0] := true;
   far_xoff[0] := true;
 end;
 
@@ -455,7 +497,16 @@ invariant "each sending tag has one channel"
 invariant "pending cap"
   forall c: chan_t do in_flight(c) <= CAP end;
 
-liveness "channel 1 delivers (a)" far_seq[1] = 0;
-liveness "channel 1 delivers (b)" far_seq[1] = 2;
-liveness "channel 0 delivers unless held (a)" held | far_seq[0] = 0;
-liveness "channel 0 delivers unless held (b)" held | far_seq[0] = 2;
+invariant "shared places"
+  shared_in_use() <= SHARED;
+
+invariant "one packet on each own place"
+  forall c: chan_t do
+    own[c] = (exists t: tag_t do tags[t].state != T_FREE & tags[t].pkt.chan = c & !tags[t].shared end)
+  end;
+
+liveness "channel 2 delivers (a)" far_seq[2] = 0;
+liveness "channel 2 delivers (b)" far_seq[2] = 2;
+liveness "channel 0 delivers all it has received unless held"
+  held[0] | (far_seq[0] = arrival_seq[0] & queued_on(0) = 0 & in_flight(0) = 0);
+

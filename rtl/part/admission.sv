@@ -14,6 +14,7 @@ module admission
   input  logic [3:0]          finish_chunks,
   input  logic                free_valid,
   input  logic [CHANNELS-1:0] cap_full,
+  input  logic [CHANNELS-1:0] view_xoff,
 
   output logic [CHANNELS-1:0] fc_req_xoff
 );
@@ -55,10 +56,14 @@ module admission
   logic [1:0]          holdoff_q;
   chan_t               grant_pointer_q;
   chan_t               reclaim_pointer_q;
+  logic [10:0]         lease_count_q;
   logic                act;
   logic                waiting;
   logic                grant;
   logic                reclaim;
+  logic                lease_due;
+  logic                lease_finish;
+  logic                lease_reclaim;
   logic                keep;
   logic [CHANNELS-1:0] started;
   logic [CHANNELS-1:0] finished;
@@ -155,7 +160,7 @@ module admission
   // Grant in channel order
   // Hold the pointer on a waiting channel until there is room. Room appears only at tick-aligned
   // times, so a pointer that swept on would lock to the tick phase and pass over the same channels.
-  assign waiting = fc_req_xoff[grant_pointer_q] & ~cap_full[grant_pointer_q];
+  assign waiting = fc_req_xoff[grant_pointer_q] & ~cap_full[grant_pointer_q] & ~view_xoff[grant_pointer_q];
   assign grant = act & room_q & waiting & ~finish_valid;
 
   always_ff @(posedge clk) begin
@@ -166,8 +171,22 @@ module admission
     end
   end
 
-  // Reclaim idle XON channels in turn while short
-  assign reclaim = act & short_q & ~fc_req_xoff[reclaim_pointer_q] & ~open_channels[reclaim_pointer_q];
+  // Withdraw one XON channel once no grant has come for a lease
+  always_ff @(posedge clk) begin
+    if (!rst_n || grant || lease_finish || lease_reclaim) begin
+      lease_count_q <= '0;
+    end else if (!lease_count_q[10]) begin
+      lease_count_q <= lease_count_q + 11'd1;
+    end
+  end
+
+  assign lease_due = (lease_count_q == 11'(LEASE_CYCLES)) & waiting & ~room_q;
+  assign lease_finish = lease_due & finish_valid & ~fc_req_xoff[finish_chan];
+
+  // Reclaim idle XON channels in turn while short, or one for the lease
+  assign reclaim = act & (short_q | (lease_due & ~lease_finish)) & ~fc_req_xoff[reclaim_pointer_q]
+                 & ~open_channels[reclaim_pointer_q];
+  assign lease_reclaim = reclaim & lease_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,7 +207,8 @@ module admission
     assign finished[c] = finish_valid & (finish_chan == 6'(c));
     assign grant_chan[c] = grant & (grant_pointer_q == 6'(c));
     assign idle[c] = (timer_q[c] == IDLE_TICKS) & ~open_channels[c];
-    assign revoke_chan[c] = ~fc_req_xoff[c] & (cap_full[c] | idle[c] | (reclaim & (reclaim_pointer_q == 6'(c))) | (finished[c] & ~keep));
+    assign revoke_chan[c] = ~fc_req_xoff[c] & (cap_full[c] | idle[c] | (reclaim & (reclaim_pointer_q == 6'(c)))
+                          | (finished[c] & (~keep | lease_finish | view_xoff[c])));
     assign effective[c] = pending_q[c] & (timer_q[c] == EFFECT_TICKS);
 
     always_ff @(posedge clk) begin

@@ -33,9 +33,13 @@ module cipher_req
   output chan_t               alloc_chan,
   output logic [3:0]          alloc_need,
   output pkt_bytes_t          alloc_limit,
+  output logic                alloc_shared,
   input  logic [CHANNELS-1:0] cap_full,
   input  logic                cap_release_valid,
   input  chan_t               cap_release_chan,
+  input  logic [CHANNELS-1:0] chan_shared,
+  input  logic [6:0]          shared_room,
+  input  logic                shared_tag_free,
   input  logic [6:0]          avail,
 
   // Request link, before the pin registers
@@ -109,9 +113,17 @@ module cipher_req
   logic               recent;
 
   logic               select_capped;
+  logic               held_shared;
+  logic               select_parked;
+  logic               pool_open;
   logic               job_space;
   logic               commit;
   logic               reject;
+  chan_t              sweep_chan;
+  logic [CHANNELS-1:0] sweep_ready;
+  logic               sweep_hit;
+  logic               sweep_clear;
+  logic               clear;
   chan_t              cam_chan;
   logic [QUEUE-1:0]   cam_hit;
   logic [QUEUE-1:0]   capped_next;
@@ -253,19 +265,46 @@ module cipher_req
     commit_chan_q <= held_chan;
   end
 
+  // Look up whether the held packet needs a shared place, a cycle old like the caps
+  always_ff @(posedge clk) begin
+    held_shared <= held_take ? chan_shared[select_chan] : chan_shared[held_chan];
+  end
+
   assign recent = commit_q & (commit_chan_q == held_chan);
   assign select_capped = cap_full_q[held_chan];
+  assign select_parked = held_shared & ((7'(held_need) > shared_room) | ~shared_tag_free);
   assign job_space = job_fill != 2'd2;
-  assign commit = held_valid & ~select_capped & ~recent & alloc_ready & job_space & (avail >= 7'(held_need));
-  assign reject = held_valid & select_capped;
+  assign commit = held_valid & ~select_capped & ~select_parked & ~recent & alloc_ready & job_space
+                & (avail >= 7'(held_need));
+  assign reject = held_valid & (select_capped | select_parked);
 
   assign alloc_valid = commit;
   assign alloc_chan = held_chan;
   assign alloc_need = held_need;
   assign alloc_limit = held_payload.bytes + pkt_bytes_t'(MAX_EXPANSION);
+  assign alloc_shared = held_shared;
 
-  // Mark the packets of a capped channel, and clear the marks when it drops below its cap
-  assign cam_chan = cap_release_valid ? cap_release_chan : held_chan;
+  // Sweep the channels parked for the shared pool, and unpark one once a largest packet fits or it needs none
+  assign pool_open = (shared_room >= 7'(MAX_RETURN_CHUNKS)) & shared_tag_free;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_sweep
+    assign sweep_ready[c] = marked[c] & ~cap_full_q[c] & (pool_open | ~chan_shared[c]);
+  end
+
+  assign sweep_hit = sweep_ready[sweep_chan];
+  assign sweep_clear = sweep_hit & ~cap_release_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_chan <= '0;
+    end else if (!(sweep_hit && cap_release_valid)) begin
+      sweep_chan <= sweep_chan + 6'd1;
+    end
+  end
+
+  // Mark the packets of a capped or parked channel, and clear the marks when it may go on
+  assign clear = cap_release_valid | sweep_clear;
+  assign cam_chan = cap_release_valid ? cap_release_chan : sweep_clear ? sweep_chan : held_chan;
 
   for (genvar i = 0; i < QUEUE; i++) begin : g_cam
     assign cam_hit[i] = order_chan[i] == cam_chan;
@@ -275,8 +314,8 @@ module cipher_req
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marked <= '0;
-    end else if (cap_release_valid) begin
-      marked[cap_release_chan] <= 1'b0;
+    end else if (clear) begin
+      marked[cam_chan] <= 1'b0;
     end else if (reject) begin
       marked[held_chan] <= 1'b1;
     end
@@ -284,9 +323,9 @@ module cipher_req
 
   always_comb begin
     push_marked = marked[push_chan];
-    if (cap_release_valid & (cap_release_chan == push_chan)) begin
+    if (clear & (cam_chan == push_chan)) begin
       push_marked = 1'b0;
-    end else if (~cap_release_valid & reject & (held_chan == push_chan)) begin
+    end else if (~clear & reject & (held_chan == push_chan)) begin
       push_marked = 1'b1;
     end
   end
@@ -337,7 +376,7 @@ module cipher_req
   end
 
   for (genvar i = 0; i < QUEUE; i++) begin : g_capped
-    assign capped_next[i] = (order_capped[i] | (reject & cam_hit[i])) & ~(cap_release_valid & cam_hit[i]);
+    assign capped_next[i] = (order_capped[i] | (reject & cam_hit[i])) & ~(clear & cam_hit[i]);
   end
 
   always_ff @(posedge clk) begin

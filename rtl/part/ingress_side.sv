@@ -19,6 +19,7 @@ module ingress_side
 
   output logic [CHANNELS-1:0] fc_req_xoff,
   input  logic [CHANNELS-1:0] cap_full,
+  input  logic [CHANNELS-1:0] view_xoff,
 
   input  logic                a_cfg_valid,
   input  logic                a_cfg_write,
@@ -175,6 +176,7 @@ module ingress_side
     .finish_chunks (finish_chunks),
     .free_valid    (free_valid),
     .cap_full      (cap_full),
+    .view_xoff     (view_xoff),
     .fc_req_xoff   (fc_req_xoff)
   );
 

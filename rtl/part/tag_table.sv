@@ -15,9 +15,14 @@ module tag_table
   input  chan_t                alloc_chan,
   input  logic [3:0]           alloc_need,
   input  pkt_bytes_t           alloc_limit,
+  input  logic                 alloc_shared,
   output logic [CHANNELS-1:0]  cap_full,
   output logic                 cap_release_valid,
   output chan_t                cap_release_chan,
+  output logic [CHANNELS-1:0]  chan_shared,
+  output logic [6:0]           shared_room,
+  output logic                 shared_tag_free,
+  output logic [CHANNELS-1:0]  view_xoff,
 
   // Returns
   input  logic                 issue_valid,
@@ -104,6 +109,14 @@ module tag_table
 
   logic [COUNT_W-1:0] count [CHANNELS];
   logic [CHANNELS-1:0] chan_xoff;
+  logic [CHANNELS-1:0] own;
+  logic               shared [IN_FLIGHT];
+  logic [6:0]         shared_chunks;
+  logic [TAG_W:0]     shared_tags;
+  logic [TAG_W-1:0]   ack_tag;
+  logic [TAG_W-1:0]   retire_tag;
+  logic               retire_shared;
+  logic [3:0]         retire_need;
 
   logic               fc_mine;
   logic [CHANNELS-1:0] fc_hit;
@@ -209,6 +222,39 @@ module tag_table
     assign cap_full[c] = count[c] >= COUNT_W'(PENDING_CAP);
   end
 
+  // Own places, each held by one packet in flight of its channel
+  assign retire_shared = shared[retire_tag];
+  assign retire_need = need[retire_tag];
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_own
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        own[c] <= 1'b0;
+      end else if (alloc_valid && (alloc_chan == 6'(c)) && !alloc_shared) begin
+        own[c] <= 1'b1;
+      end else if (retire_valid && (retire_chan == 6'(c)) && !retire_shared) begin
+        own[c] <= 1'b0;
+      end
+    end
+  end
+
+  // Count the chunks and tags of the shared pool
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shared_chunks <= '0;
+      shared_tags <= '0;
+    end else begin
+      shared_chunks <= shared_chunks + ((alloc_valid && alloc_shared) ? 7'(alloc_need) : 7'd0)
+                     - ((retire_valid && retire_shared) ? 7'(retire_need) : 7'd0);
+      shared_tags <= shared_tags + (TAG_W + 1)'(alloc_valid & alloc_shared) - (TAG_W + 1)'(retire_valid & retire_shared);
+    end
+  end
+
+  assign shared_room = 7'(SHARED_CHUNKS) - shared_chunks;
+  assign shared_tag_free = shared_tags < (TAG_W + 1)'(SHARED_TAGS);
+  assign chan_shared = own | chan_xoff;
+  assign view_xoff = chan_xoff;
+
   // Tell the request side a cycle later, as its own copy of the caps is a cycle old
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -273,8 +319,18 @@ module tag_table
     end
   end
 
+  always_comb begin
+    ack_tag = '0;
+    for (int t = 0; t < IN_FLIGHT; t++) begin
+      if (ack_last[t]) begin
+        ack_tag = TAG_W'(t);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     retire_chan <= ack_retire ? ack_stage_chan : consume_chan;
+    retire_tag <= ack_retire ? ack_tag : consume_tag;
   end
 
   // Update the state of each tag
@@ -375,6 +431,7 @@ module tag_table
     chan_t      chan_value;
     logic [3:0] need_value;
     pkt_bytes_t limit_value;
+    logic       shared_value;
     chunk_t     head_value;
     logic [3:0] used_value;
     pkt_bytes_t bytes_value;
@@ -384,6 +441,7 @@ module tag_table
       chan_value <= alloc_chan;
       need_value <= alloc_need;
       limit_value <= alloc_limit;
+      shared_value <= alloc_shared;
     end
 
     always_ff @(posedge end_clk) begin
@@ -395,6 +453,7 @@ module tag_table
 
     assign chan[t] = chan_value;
     assign need[t] = need_value;
+    assign shared[t] = shared_value;
     assign limit[t] = limit_value;
     assign head[t] = head_value;
     assign used[t] = used_value;

@@ -112,6 +112,7 @@ module wrangell_part
   // Ingress side
   logic [CHANNELS-1:0] fc_req_xoff_d;
   logic [CHANNELS-1:0] cap_full;
+  logic [CHANNELS-1:0] view_xoff;
   logic                a_cfg_valid;
   logic                a_cfg_write;
   logic [8:0]          a_cfg_addr;
@@ -147,8 +148,12 @@ module wrangell_part
   chan_t               alloc_chan;
   logic [3:0]          alloc_need;
   pkt_bytes_t          alloc_limit;
+  logic                alloc_shared;
   logic                cap_release_valid;
   chan_t               cap_release_chan;
+  logic [CHANNELS-1:0] chan_shared;
+  logic [6:0]          shared_room;
+  logic                shared_tag_free;
   logic [6:0]          avail;
   logic                req_valid;
   word_t               req_data;
@@ -344,6 +349,7 @@ module wrangell_part
     .in_abort      (in_abort_q),
     .fc_req_xoff   (fc_req_xoff_d),
     .cap_full      (cap_full),
+    .view_xoff     (view_xoff),
     .a_cfg_valid   (a_cfg_valid),
     .a_cfg_write   (a_cfg_write),
     .a_cfg_addr    (a_cfg_addr),
@@ -396,9 +402,13 @@ module wrangell_part
     .alloc_chan        (alloc_chan),
     .alloc_need        (alloc_need),
     .alloc_limit       (alloc_limit),
+    .alloc_shared      (alloc_shared),
     .cap_full          (cap_full),
     .cap_release_valid (cap_release_valid),
     .cap_release_chan  (cap_release_chan),
+    .chan_shared       (chan_shared),
+    .shared_room       (shared_room),
+    .shared_tag_free   (shared_tag_free),
     .avail             (avail),
     .req_ready         (creq_ready_q),
     .req_valid         (req_valid),
@@ -497,9 +507,14 @@ module wrangell_part
     .alloc_chan        (alloc_chan),
     .alloc_need        (alloc_need),
     .alloc_limit       (alloc_limit),
+    .alloc_shared      (alloc_shared),
     .cap_full          (cap_full),
     .cap_release_valid (cap_release_valid),
     .cap_release_chan  (cap_release_chan),
+    .chan_shared       (chan_shared),
+    .shared_room       (shared_room),
+    .shared_tag_free   (shared_tag_free),
+    .view_xoff         (view_xoff),
     .issue_valid       (issue_valid),
     .issue_tag         (req_tag),
     .lookup_tag        (lookup_tag),

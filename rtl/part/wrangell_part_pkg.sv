@@ -10,6 +10,15 @@ package wrangell_part_pkg;
   localparam int OUT_CREDITS        = 8;
   localparam int XOFF_EFFECT_CYCLES = 256;
   localparam int XON_IDLE_CYCLES    = 256;
+  localparam int LEASE_CYCLES       = 1024;
+
+  // Bounds on the wait for XON and the assumptions they rest on, which only the testbench checks
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int FAR_PACKET_CYCLES = 512;
+  localparam int REQUEST_CYCLES    = 1024;
+  localparam int GRANT_GAP_CYCLES  = 8100;
+  localparam int XON_WAIT_CYCLES   = 64 * GRANT_GAP_CYCLES;
+  /* verilator lint_on UNUSEDPARAM */
 
   // Geometry
   localparam int CHANNELS        = 64;
@@ -19,6 +28,8 @@ package wrangell_part_pkg;
   localparam int WORDS_PER_CHUNK = CHUNK_BYTES / WORD_BYTES;
   localparam int MAX_PACKET_CHUNKS = MAX_PACKET / CHUNK_BYTES;
   localparam int MAX_RETURN_CHUNKS = (MAX_PACKET + MAX_EXPANSION + CHUNK_BYTES - 1) / CHUNK_BYTES;
+  localparam int SHARED_CHUNKS     = (PENDING_CAP - 1) * MAX_RETURN_CHUNKS;
+  localparam int SHARED_TAGS       = IN_FLIGHT - 4;
 
   // Field types
   typedef logic [255:0] word_t;
