@@ -74,6 +74,8 @@ module tx_framer
   logic [5:0]        word_bytes;
   logic [2:0]        word_count;
   logic [3:0]        word_format;
+  logic              short_burst;
+  logic [2:0]        pad_count;
   logic [3:0][15:0]  calendar;
   logic [3:0]        reset_calendar;
   slot_t [4:0]       fresh;
@@ -91,6 +93,10 @@ module tx_framer
   assign word_count = m_eop ? 3'((word_bytes + 6'd7) >> 3) : 3'd4;
   assign word_format = m_eop ? {1'b1, word_bytes[2:0]} : EOP_NONE;
 
+  // Pad a burst of fewer than four data words with idle words to BurstShort
+  assign short_burst = m_valid & m_head & m_end & (word_count < 3'(BURST_SHORT_WORDS));
+  assign pad_count = short_burst ? 3'(BURST_SHORT_WORDS) - word_count : 3'd0;
+
   // Look up the next four calendar slots
   always_comb begin
     logic [3:0] slot;
@@ -103,6 +109,8 @@ module tx_framer
 
   // Collect this cycle's new slots
   always_comb begin
+    logic [1:0] pad;
+    pad = 2'd0;
     fresh = '0;
     fresh_count = 3'd0;
     fresh_ctrl = 1'b0;
@@ -113,7 +121,15 @@ module tx_framer
       for (int k = 0; k < 4; k++) begin
         fresh[k + 1].word = m_data[255 - 64 * k -: 64];
       end
-      fresh_count = word_count + 3'd1;
+      for (int k = 1; k < 4; k++) begin
+        pad = 2'(3'(k) - word_count) + 2'd1;
+        if (short_burst && 3'(k) >= word_count) begin
+          fresh[k + 1].ctrl = 1'b1;
+          fresh[k + 1].word = control_word(TYPE_IDLE, 1'b0, (3'(k) == word_count) ? word_format : EOP_NONE,
+                                           reset_calendar[pad], calendar[pad], 8'h00);
+        end
+      end
+      fresh_count = word_count + pad_count + 3'd1;
       fresh_ctrl = 1'b1;
     end else if (m_valid) begin
       for (int k = 0; k < 4; k++) begin
@@ -128,7 +144,7 @@ module tx_framer
     end
   end
 
-  assign close_after = m_valid & m_end;
+  assign close_after = m_valid & m_end & ~short_burst;
   assign total = 3'(backlog_count) + fresh_count;
   assign fill_count = (total < 3'd4) ? 3'd4 - total : 3'd0;
 
@@ -169,7 +185,8 @@ module tx_framer
     end
   end
 
-  assign start_ok = (3'(backlog_count) + 3'(m_valid & m_head)) <= 3'd2;
+  // Let the merge start a burst whose head comes next cycle only onto a backlog of 2 slots or less
+  assign start_ok = total <= 3'd6;
 
   logic        f1_valid;
   slot_t [3:0] f1_slot;
@@ -183,7 +200,7 @@ module tx_framer
     end else begin
       backlog_count <= (total > 3'd4) ? 2'(total - 3'd4) : 2'd0;
       close_pending <= close_after & (total >= 3'd4);
-      cal_slot <= cal_slot + 4'(fresh_ctrl) + 4'(fill_count);
+      cal_slot <= cal_slot + 4'(fresh_ctrl) + 4'(pad_count) + 4'(fill_count);
       f1_valid <= 1'b1;
     end
   end

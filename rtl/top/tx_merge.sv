@@ -49,9 +49,15 @@ module tx_merge (
     logic [255:0] data;
   } entry_t;
 
+  typedef struct packed {
+    logic         replay;
+    logic         burst_end;
+    logic [5:0]   chan;
+  } control_t;
+
   entry_t [3:0]       head;
+  control_t [3:0]     head_control;
   logic   [3:0]       head_valid;
-  logic   [3:0]       complete;
   logic   [3:0]       sending;
   logic   [3:0]       head_xoff;
   logic   [3:0]       head_skip;
@@ -72,9 +78,13 @@ module tx_merge (
     logic [2:0]         write_ptr;
     logic [2:0]         read_ptr;
     logic [3:0]         count;
-    logic [3:0]         ends;
-    logic               push_end;
+    logic [3:0]         count_kept;
+    logic [3:0]         count_popped;
     logic               pop_end;
+    control_t           incoming_control;
+    control_t           after_head_control;
+    control_t           hold_control;
+    control_t           pop_control;
     logic               sending_q;
     logic               dropping_q;
     logic [63:0]        discard_q;
@@ -115,9 +125,11 @@ module tx_merge (
 
     assign head[p] = store[read_ptr];
     assign head_valid[p] = count != 4'd0;
-    assign complete[p] = ends != 4'd0;
-    assign push_end = out_valid[p] & out_burst_end[p];
-    assign pop_end = pop[p] & head[p].burst_end;
+    assign pop_end = pop[p] & head_control[p].burst_end;
+
+    // Prepare both counts, so that the late pop only picks one
+    assign count_kept = count + 4'(out_valid[p]);
+    assign count_popped = count_kept - 4'd1;
 
     // Advance pointers and counts
     always_ff @(posedge clk) begin
@@ -125,7 +137,6 @@ module tx_merge (
         write_ptr <= 3'd0;
         read_ptr <= 3'd0;
         count <= 4'd0;
-        ends <= 4'd0;
       end else begin
         if (out_valid[p]) begin
           write_ptr <= write_ptr + 3'd1;
@@ -133,19 +144,33 @@ module tx_merge (
         if (pop[p]) begin
           read_ptr <= read_ptr + 3'd1;
         end
-        count <= count + 4'(out_valid[p]) - 4'(pop[p]);
-        ends <= ends + 4'(push_end) - 4'(pop_end);
+        count <= pop[p] ? count_popped : count_kept;
       end
+    end
+
+    // Keep the head's control bits in flops, so the start decision skips the entry mux.
+    // A pop picks between two values prepared ahead of it, because it settles late.
+    assign incoming_control.replay = out_replay[p];
+    assign incoming_control.burst_end = out_burst_end[p];
+    assign incoming_control.chan = out_chan[p];
+    assign after_head_control.replay = store[read_ptr + 3'd1].replay;
+    assign after_head_control.burst_end = store[read_ptr + 3'd1].burst_end;
+    assign after_head_control.chan = store[read_ptr + 3'd1].chan;
+    assign hold_control = (count == 4'd0) ? incoming_control : head_control[p];
+    assign pop_control = (count == 4'd1) ? incoming_control : after_head_control;
+
+    always_ff @(posedge clk) begin
+      head_control[p] <= pop[p] ? pop_control : hold_control;
     end
 
     // Check the head word against the far end's table and the discard state
     assign sending[p] = sending_q;
-    assign head_xoff[p] = xoff[{2'(p), head[p].chan}];
-    assign head_skip[p] = discard_q[head[p].chan] & ~head[p].replay;
+    assign head_xoff[p] = xoff[{2'(p), head_control[p].chan}];
+    assign head_skip[p] = discard_q[head_control[p].chan] & ~head_control[p].replay;
     assign check[p] = ~sending_q & ~dropping_q & head_valid[p];
     assign drop_start[p] = check[p] & (head_skip[p] | head_xoff[p]);
     assign retry_start[p] = check[p] & ~head_skip[p] & head_xoff[p];
-    assign candidate[p] = check[p] & ~head_skip[p] & ~head_xoff[p] & complete[p];
+    assign candidate[p] = check[p] & ~head_skip[p] & ~head_xoff[p];
     assign pop[p] = grant[p] | sending_q | drop_start[p] | (dropping_q & head_valid[p]);
     assign select[p] = grant[p] | sending_q;
 
@@ -156,13 +181,15 @@ module tx_merge (
         dropping_q <= 1'b0;
         discard_q <= '0;
       end else begin
-        sending_q <= select[p] & ~head[p].burst_end;
+        sending_q <= select[p] & ~head_control[p].burst_end;
         dropping_q <= (drop_start[p] | dropping_q) & ~pop_end;
         if (retry_start[p]) begin
-          discard_q[head[p].chan] <= 1'b1;
+          discard_q[head_control[p].chan] <= 1'b1;
         end
-        if (grant[p]) begin
-          discard_q[head[p].chan] <= 1'b0;
+        // Clear on passing the check rather than on the grant, which settles later. A head
+        // that waits for its grant keeps being checked, and an XOFF sets the bit again.
+        if (candidate[p]) begin
+          discard_q[head_control[p].chan] <= 1'b0;
         end
       end
     end
@@ -175,14 +202,14 @@ module tx_merge (
         retry_valid_q <= 1'b0;
       end else begin
         credit_q <= pop[p];
-        ack_valid_q <= select[p] & head[p].burst_end;
+        ack_valid_q <= select[p] & head_control[p].burst_end;
         retry_valid_q <= retry_start[p];
       end
     end
 
     // Share one channel register, because an ack and a retry never meet in a cycle
     always_ff @(posedge clk) begin
-      return_chan_q <= head[p].chan;
+      return_chan_q <= head_control[p].chan;
     end
 
     assign out_credit[p] = credit_q;
@@ -193,7 +220,7 @@ module tx_merge (
 
   end
 
-  // Round robin among complete head bursts, one burst at a time
+  // Round robin among head bursts, one burst at a time
   always_comb begin
     logic [1:0] index;
     logic       found;
