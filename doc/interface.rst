@@ -203,7 +203,8 @@ Idle control words fill every remaining slot, and a burst that no burst follows 
 The burst control word of a packet's first burst has SOP set, and the channel field is ``{part_id, chan}``.
 The word that closes the last burst carries 1xxx, and every other closing word carries 0000.
 Calendar slots go 0 to 15 in turn, one for every control word, with Reset Calendar on slot 0, and the bit of a channel is 0 while its partition asks for XOFF on ``fc_req_xoff``.
-Bursts are not padded to a BurstShort of 32 bytes, so a return shorter than 32 bytes is followed at once by the next control word.
+A burst of fewer than four data words is followed by idle control words up to the fourth slot after its burst control word, and the first of them closes it, so burst control words are at least 32 bytes (BurstShort) apart.
+Each of these idle words carries the next calendar slot and its own CRC24.
 
 Spine protocol
 ==============
@@ -243,7 +244,11 @@ A channel's packets leave in the order in which their SOP words arrived on the s
 A channel starts its next packet only after the ack of the current packet's last burst.
 
 The merge holds a FIFO of 8 words for each partition.
-It starts a burst only when the whole burst is in the FIFO, takes one burst at a time round robin among the partitions, and checks the far end's XOFF state for the channel in every cycle in which the burst waits at the head of the FIFO.
+It takes one burst at a time round robin among the partitions, starts a burst as soon as its first word is at the head of the FIFO, and checks the far end's XOFF state for the channel in every cycle in which that word waits at the head.
+Once it has started a burst it takes one word of it in every cycle, so it relies on the partition's timing inside a burst.
+Count the partition's words from reset, sent or discarded, as word 0, 1, 2 and so on, and the cycles with ``out_credit`` at 1 as credit 1, 2, 3 and so on.
+A word n of a burst other than its first must be at the ``out_`` pins no later than the cycle after the burst's previous word, or, if n is 8 or more, no later than 6 cycles after the cycle that carried credit n - 7, whichever is later.
+The merge's own part of the round trip is 2 cycles, and the 8 cycles in all are covered by the 8 credits (Wrangell-ILKN Specification, section Merge).
 
 - A burst that passes the check is sent whole. One cycle after the merge takes its last word it sends ``out_ack_valid`` with the channel. Acks of one channel come in the order of its bursts.
 - A burst whose channel is in XOFF is discarded, and one cycle after its first word is taken the merge sends ``out_retry_valid`` with the channel. From then on it discards, without a further retry, every burst of that channel from that partition until a burst with ``out_replay`` arrives, which it checks again. A replayed burst that passes clears the discard state, and one that is still in XOFF is discarded with a new retry.
@@ -291,6 +296,16 @@ The numbers a test needs are these:
      - 256, reached after 257 to 320 cycles in 64-cycle ticks
    * - ``XON_IDLE_CYCLES``, XON without a new packet before it is withdrawn
      - 256, reached after 257 to 320 cycles in 64-cycle ticks
+   * - ``LEASE_CYCLES``, cycles after a grant or a lease withdrawal, without a grant, after which one XON channel is put in XOFF at its next completion
+     - 1,024
+   * - ``GRANT_GAP_CYCLES``, the longest gap between two grants of a partition while one of its channels waits, at ``fc_req_xoff`` (conditions in the specification, section Admission)
+     - 8,100, or 8,233 at the TX calendar
+   * - ``XON_WAIT_CYCLES``, the longest wait of a waiting channel for XON, at ``fc_req_xoff`` (same conditions)
+     - 518,400, or 518,542 at the TX calendar
+   * - Channels not granted XON, and put in XOFF at their next completion
+     - those whose XOFF from the far end the partition sees (``fc_upd``)
+   * - ``SHARED_CHUNKS`` and ``SHARED_TAGS``, the pool for every packet in flight beyond a channel's own place, which includes every packet that a channel commits while the partition sees it in XOFF
+     - 27 pending chunks and 12 tags
    * - First XON grant after a core reset
      - about 300 cycles
    * - Far end, from our XOFF bit at the TX pins to its last new SOP at the RX pins
@@ -449,6 +464,8 @@ Where requests meet
      - The merge never sends both in one cycle, and the partition relies on it (section Egress and merge protocol).
    * - Retry while egress sends a later burst of the channel
      - Egress finishes that burst, the merge discards it, and the rewind includes it.
+   * - Retry while egress still sends the discarded burst itself
+     - The merge discards a burst from its first word on, before the rest has arrived, so the retry can reach the partition up to 5 cycles before the burst's last word leaves its pins, while egress is still issuing it. Egress finishes the burst, the merge discards the rest of it, and the rewind includes it.
    * - XOFF arriving while a burst of the channel is sent
      - The burst goes whole, and the check applies from the next burst of the channel. The XOFF bound counts this case.
    * - XOFF then XON before the channel's next burst reaches the merge

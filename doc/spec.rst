@@ -219,12 +219,24 @@ A completion hands up to 8 chunks to the request side while the channel may stil
 The channel keeps XON only while unsent, less the chunks of that packet, still covers 8 chunks for every reserved packet, and otherwise it is put in XOFF at that completion.
 A channel without an open packet that waits in XOFF is granted XON only while unsent is at least 8 chunks for every reserved packet plus 16, and the grant reserves those two packets.
 Grants go strictly in channel order.
-The grant pointer stops at the next waiting channel (in XOFF and not at its pending cap) until there is room for it, so a waiting channel waits for at most 63 grants to other channels.
+The grant pointer stops at the next waiting channel (in XOFF, not at its pending cap and not held back) until there is room for it, so a waiting channel waits for at most 63 grants to other channels.
 While unsent is below 8 chunks for every packet reserved by a channel that is XON or has an open packet, the partition puts XON channels without an open packet back into XOFF.
-A channel with an open packet is never put in XOFF for buffer pressure.
+A second pointer finds these channels, and such a withdrawal is called a reclaim.
+Both pointers move one channel per cycle.
+After a grant or a reclaim both stand still for 3 cycles (the holdoff), in which the reserved count, which is summed in two registered stages, and the registered comparison with unsent (the room) catch up.
+
+A lease keeps busy channels from holding the room for ever.
+A counter runs from the last grant or lease withdrawal.
+Once it reaches ``LEASE_CYCLES`` (1,024) while the grant pointer stands at a waiting channel without room, one XON channel is put in XOFF, the first that completes a packet or, if the reclaim pointer meets one first, one without an open packet, and the counter starts again.
+Only the channel at the pointer can be granted, so the channel withdrawn has held XON for longer than the lease.
+The lease is longer than the 640 cycles in which a channel granted without traffic gives back its reservation by itself (idle withdrawal and XOFF effect, 320 cycles each), so a busy channel among idle ones loses XON to the lease only while busy channels hold the room.
 A channel that holds XON for 257 to 320 cycles without starting a packet (``XON_IDLE_CYCLES`` of 256) is put back in XOFF so that others get their turn.
 This is the same budget as an XOFF's, from the decision to the far end's first packet at admission.
 A channel at its pending cap (Cipher requests) is put in XOFF even with a packet open, and that packet completes.
+A channel whose own view of the far end (Egress) shows XOFF is held back.
+It is not granted XON, and if it holds XON it is put in XOFF at its next completion.
+After its view shows the XOFF, a channel therefore adds at most two packets to reassembly: the one that it has open or starts, and one more before our XOFF takes effect.
+A channel with an open packet is put in XOFF only at its pending cap, never for buffer pressure, the lease or the far end's XOFF.
 With the buffer empty, at most 4 channels of a partition hold XON at once.
 
 The rule guarantees that every packet that the far end may still start, on an XON channel or before an XOFF takes effect, has 8 unsent chunks.
@@ -232,27 +244,122 @@ It assumes that a channel starts at most one packet between an XOFF and its effe
 A channel that starts, completes and starts again inside its own reaction time, which takes many short packets or, for 2,048-byte packets, the spine to itself for at least 66 cycles, can take more than its reserved chunks.
 A packet that then needs a chunk when none is free is dropped whole and counted, never cut into another packet.
 
+The lease bounds the wait for XON.
+The bound needs three assumptions besides the far end's XOFF reaction under Flow control:
+
+- The far end completes every packet of the partition's channels within 512 cycles of its SOP, both at our RX pins (``FAR_PACKET_CYCLES``).
+- Every packet of the partition that completes and is not dropped has the last word of its request taken on the cipher link within 1,024 cycles of its EOP at our RX pins (``REQUEST_CYCLES``). This covers the cluster's ready, tags, the pending buffer and transmit.
+- A closing control word at our RX pins reaches admission as a completion at most 16 cycles later (10 cycles to the partition's pin register, an estimate, and 3 to the completion).
+
+Suppose a channel is granted in cycle 0 and some channel waits from then on.
+The pointer reaches a waiting channel within 3 + 63 + 12 = 78 cycles, because after the grant's holdoff it passes one channel per cycle and pauses for each reclaim, of which there are at most 4 in one pass.
+A reclaim withdraws an XON channel, at most 4 channels hold XON (each reserves 16 of 64 chunks), and none is granted before the pointer stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycle
+   * - The lease is due
+     - 1,024
+   * - One XON channel is withdrawn, because a packet open then completes at admission within 512 + 16 cycles
+     - 1,552
+   * - The fourth lease withdrawal, after which no channel holds XON (4 x 1,552)
+     - 6,208
+   * - Every XOFF is effective (at most 320 cycles), so no packet starts later
+     - 6,528
+   * - The last packet started before then completes at admission (512 + 16)
+     - 7,056
+   * - No channel is XON, waits for its XOFF to take effect or has an open packet, so nothing is reserved, and the last completed packet has been read (1,024 after its EOP at 7,040), so all 64 chunks are unsent
+     - 8,064
+   * - Room registered (3 cycles), holdoff (3) and the grant on ``fc_req_xoff`` (1)
+     - 8,071
+
+While a channel waits, the next grant therefore comes within ``GRANT_GAP_CYCLES`` of 8,100 cycles of the previous one, whether the pointer grants or passes the channels on its way.
+A waiting channel is reached after at most 63 grants to other channels and is granted within one more gap, so it waits at most ``XON_WAIT_CYCLES`` = 64 x 8,100 = 518,400 cycles.
+Both bounds are taken at ``fc_req_xoff``.
+Typical waits are far shorter, because with room the pointer passes or grants a channel every 1 to 4 cycles, the lease acts only after 1,024 cycles without a grant, and one lease withdrawal usually makes room.
+
+The testbench checks both bounds at our TX pins.
+A change of ``fc_req_xoff`` shows in the channel's calendar slot 9 to 142 cycles later (4 cycles to the top, one calendar round of at most 133 and 5 in the framer).
+
+- Grant gap: while some channel of the partition waits throughout, two consecutive grants (changes from XOFF to XON of any of the partition's 64 channels) are at most 8,100 cycles apart at ``fc_req_xoff``, and 8,233 apart at the TX calendar. A grant that ends within 142 cycles, which happens only when the channel reaches its pending cap at once, may not show at the calendar, so the check skips a gap in which a channel of the partition may have reached its cap.
+- Wait: from the later of the first calendar slot that shows a channel in XOFF and the cycle at which it falls below its pending cap, to the first slot that shows it in XON, at most 518,400 cycles at ``fc_req_xoff``, and 518,542 at the TX pins, because the start may be an event inside the partition with no calendar delay.
+
+A bound applies to an interval when, over the interval and the 8,100 cycles before it, there is no core reset, the far end holds none of the partition's 64 channels in XOFF, the far end completes every packet as the first assumption states and the request side meets the second, and the channel (for the wait) stays below its pending cap.
+
+The second assumption is a property of the partition under the load offered, not of the far end or the cluster.
+It holds while the partition's transmit keeps up with its receive.
+Under load that transmit limits, such as 2,048-byte packets on all four partitions, a completed packet can wait longer than 1,024 cycles for a pending reservation, and the bounds then do not apply.
+
+The lease has a cost.
+A busy channel that it puts in XOFF waits for its own turn.
+With three busy channels and 61 idle ones in a partition, the first lease withdrawal lets the pointer grant an idle channel, and that grant leaves too little room for the next completion of the two other busy channels, which the keep rule then puts in XOFF as well.
+The busy channels then wait while the idle channels take their turns.
+A unit check of admission alone, outside the testbench, shows the size of this: three channels each complete a 2,048-byte packet every 64 cycles, and the request side always keeps one chunk handed on, so that unsent never reaches 64.
+With the rule before the lease, no channel was granted for the 37,000 cycles of the check.
+With the lease, grants came at most 1,029 cycles apart, every idle channel was granted within 11,277 cycles, and the three busy channels held XON 11% of the time (197 packets against 1,734).
+
 Cipher requests
 ---------------
 
 ``cipher_req`` sends whole packets over the request link with a tag (its in-flight slot, 0 to ``IN_FLIGHT`` - 1) and the packet's cipher handle.
 Within a channel, packets leave in arrival order.
-Across channels, it takes the oldest complete packet that is the oldest of its channel and whose channel is under its pending cap, when a tag is free.
+Across channels, it takes the oldest complete packet that is the oldest of its channel and is eligible, when a tag is free.
+A packet is eligible when its channel is under its pending cap and the packet has a place.
 It commits at most two packets in three cycles.
+
+A packet is in flight from its commit until the ack of its last burst, or until it is dropped.
+Each channel has one own place, and the partition has a shared pool of ``SHARED_CHUNKS`` (27) pending chunks and ``SHARED_TAGS`` (12) tags.
+A packet that a channel commits while its own place is free and its own view of the far end (Egress) shows XON takes the own place, which is free again when that packet leaves flight.
+Every other packet takes its reserved chunks and its tag from the shared pool until it leaves flight: a channel's further packets while its own place is taken, and every packet that it commits while its own view shows XOFF.
+A packet that does not fit in the pool is parked with the younger packets of its channel.
+A sweep over the channels, one per cycle, tries a parked channel again within 64 cycles of its own place becoming usable, or of the pool having room for a largest packet (9 chunks) and a tag.
 
 A packet is sent only after its largest possible return, its length plus the link's maximum expansion of 64 bytes, has been reserved in the pending buffer, that is ceil((length + 64) / 256) chunks and at most 9.
 Without the reservation the pending buffer could fill with later packets while an earlier one of the same channel cannot return, and the link would deadlock.
 
 When the oldest eligible packet cannot reserve, no younger packet reserves until it has.
 Freed chunks are kept for it, so a long packet cannot be passed for ever by short ones that each fit in the chunks just freed.
-A channel at its cap is not eligible, so under the sizing rule below this barrier never waits for a packet that cannot be sent.
+A parked packet and a packet of a channel at its cap are not eligible.
+An eligible packet waits only for chunks and a tag, and it keeps its place while it waits, because nothing else commits meanwhile.
+If its channel turns to XOFF and the packet then needs room in the pool that is not there, it is parked at once.
+Under the sizing rule below the barrier therefore never waits for a packet that cannot be sent.
 
-The pending cap (``PENDING_CAP``) is 4 packets per channel, counted from request until the ack of the packet's last burst.
-Without the cap, one channel held in XOFF by the far end would fill the pending buffer and stop the other 63.
-An XOFF on one channel never stops another only while one channel's capped reservations leave room for a largest packet, which is the sizing rule ``PENDING_CAP`` x 9 + 9 <= 64 chunks (4 x 9 + 9 = 45).
-A channel at its cap holds at most 36 chunks and 4 tags, which leaves 28 chunks (three maximum reservations) and at least 12 tags for the rest.
-The guarantee covers a single channel held in XOFF.
-Two channels held at their caps with maximum packets can claim 72 chunks, more than the buffer holds, and the other channels then wait until one of the two gets XON.
+The pending cap (``PENDING_CAP``) is 4 packets per channel, counted from commit until the ack of the packet's last burst.
+The pool holds ``PENDING_CAP`` - 1 maximum reservations, so one channel alone reaches its cap with 2,048-byte packets, one on its own place and three in the pool.
+When the packet on the own place is acked, the channel's next packet takes the own place, and each later ack frees pool room for the next packet, so the channel keeps four packets in flight, the depth that the cap alone gave it.
+A packet parked at the cap is tried again at the ack that takes its channel below the cap.
+The pool counts chunks rather than packets, so that many channels with short packets keep several packets each in flight.
+With three places counted as packets instead, one partition with the 7:4:1 mix on all its channels took 107 to 123 Gb/s on RX in ``+test=one_partition`` (seeds 1 to 3), against 146 to 153 Gb/s with the pool and 145 to 157 Gb/s before the change.
+Without the pool, every channel that the far end holds in XOFF would issue up to its cap, and two of them at their caps with maximum packets could claim 72 chunks, more than the buffer holds.
+Channels that commit while their view shows XOFF now share the pool, so together they add at most 27 chunks and 12 tags, however many channels the far end holds.
+Those packets are ones that the channels had received before admission held them back.
+
+The pool has a cost.
+A channel that the far end holds in XOFF with three maximum packets received fills the pool until its XON, and every XON channel then has only its own place, one packet in flight, which for one channel alone with 2,048-byte packets is about 47 Gb/s at the longest latency.
+In ``+test=two_xoff`` (seeds 1 to 3) the other channels of the partition sent 28 to 46% of their bytes before the hold, while their requests were taken within 98 cycles.
+The pool keeps those packets out of the reassembly buffer, where they would take room from every grant (Admission).
+
+Packets of a channel that the far end turns to XOFF stay where they are until its XON, in flight on its own place and in the pool, and in reassembly.
+Suppose k held channels each had a maximum packet in flight on their own place when their XOFF came.
+The held channels then hold at most 9 x k + 27 pending chunks and k + 12 tags, and every XON channel keeps its own place while 9 x k + ``SHARED_CHUNKS`` + 9 <= 64 chunks and k + ``SHARED_TAGS`` + 1 <= ``IN_FLIGHT`` tags, that is for k up to 3 (the held channels then hold at most 54 chunks and 15 tags).
+One channel at its cap with maximum packets, k = 1, holds 36 chunks and 4 tags and leaves 28 chunks (three maximum reservations) and 12 tags for the rest, as before the change. Only held short packets can take more tags, up to k + 12.
+In reassembly, a grant needs 16 unsent chunks even with nothing reserved, so parked packets of held channels that take more than 48 chunks beyond the pool stop every grant, for example seven maximum packets.
+A held-back channel adds at most two packets after its XOFF, so this takes channels that held XON or had completed packets waiting when the far end turned them to XOFF, for example the four channels that can hold XON at once with two maximum packets each.
+A far end that holds such channels in XOFF, four with a maximum packet on their own place for the pending buffer or enough for 48 chunks of reassembly, stops the other channels until it releases one.
+No rule on new requests or grants can prevent that, because every chunk is held by a channel that the far end can turn to XOFF.
+
+The cap bounds the rate of one channel with long packets while admission keeps it in XON.
+A 2,048-byte packet is in flight for its request (64 words, about 71 cycles at the testbench cluster's 90% ready), the cluster's latency, its return (about 70 cycles) and its transmission up to the ack of its last burst (about 80 cycles when one partition alone can send a word in every cycle).
+The testbench's cluster returns a packet 8 to 128 cycles after the last word of its request, so a packet is in flight for at most about 350 cycles, and four of them let one channel move 8,192 bytes per 350 cycles, 187 Gb/s, at the longest latency (estimate).
+
+One channel alone, with the other 63 channels of its partition idle, does not come near that bound, because admission is what limits it.
+At its first completions the room it needs is taken by the idle channels that the grant pointer has in XON, so the keep rule puts it in XOFF, and it then waits for the pointer's turn through the other channels, about 8,000 cycles.
+A scratch run of the testbench, not kept in the repository, fed one channel with 2,048-byte packets, the cluster returning them 8 to 128 cycles after their requests, and measured its TX bytes over 40,000 cycles.
+The channel was granted five times and moved 7.5 Gb/s before the change and 7.1 Gb/s after it (seeds 1 and 2 gave the same figures).
+The channel held XON for 568 of the 40,000 cycles at the TX calendar after the change and 632 before it, and the cause of that difference has not been looked into.
 
 Responses
 ---------
@@ -285,11 +392,48 @@ The refresh of every partition's view within 16 cycles bounds how often that can
 Merge
 -----
 
-``tx_merge`` at the bottom of the spine keeps a FIFO of 8 words for each partition and grants one whole burst at a time, round robin among partitions whose FIFO holds a complete burst at its head.
+``tx_merge`` at the bottom of the spine keeps a FIFO of 8 words for each partition and sends one burst at a time, round robin among partitions whose FIFO holds the first word of a burst at its head.
 A partition's output pins feed its FIFO with no pipeline register between them.
 It returns one credit per word that leaves a FIFO, sent or discarded.
 The XOFF check is made here against the far end's XOFF state, in every cycle in which a burst waits at the head of its FIFO, which is what bounds the XOFF latency.
-A burst that passes the check is sent whole, and the merge acks it to its partition when it has taken the burst's last word.
+A burst that passes the check starts as soon as its first word is at the head, and the merge then takes one word of it in every cycle.
+It acks the burst to its partition when it has taken the burst's last word.
+
+The merge does not wait for the rest of a burst, because egress sends a started burst's words in consecutive cycles while it holds credits, and the 8 credits cover the round trip of a credit.
+The round trip R runs from the cycle in which the merge takes a word to the first cycle in which it can take the word that the returned credit pays for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step of the credit round trip
+     - Cycles
+   * - Merge's credit register
+     - 1
+   * - Partition's input pin register
+     - 1
+   * - Egress's credit counter, after which the next word is issued
+     - 1
+   * - Pending buffer read and egress's output registers
+     - 3
+   * - Partition's output pin register
+     - 1
+   * - FIFO write, after which the word is at the head
+     - 1
+   * - Round trip R
+     - 8
+
+Suppose the merge takes the first word of a burst in cycle s, so that it needs word k of the burst in cycle s + k.
+Word k is paid for by the credit of the eighth word that the partition sent before it, or by one of egress's 8 credits after reset.
+The merge takes at most one word per cycle from a FIFO, so that eighth word left the FIFO in cycle s + k - 8 or earlier, and its credit lets egress issue word k by cycle s + k - 5.
+Egress issued the first word by cycle s - 5 and issues every later word of the burst as soon as it holds a credit, so by induction word k is at the head by cycle s + k, and a started burst leaves the merge without a gap.
+The argument needs as many credits, and FIFO entries, as R has cycles.
+The 8 entries therefore both keep a started burst whole and let one partition alone send a word in every cycle, and a register added anywhere in the loop would need one more entry and one more credit (``OUT_CREDITS``).
+The loop has no spare cycle, so a lost cycle would cut a started burst rather than slow it.
+
+The start decision reads the head word's channel, replay and burst-end bits from a copy in flops rather than through the FIFO's entry multiplexer.
+The copy is loaded from the FIFO's input whenever the incoming word becomes the head in the next cycle, that is when the FIFO is empty, or holds one word that is taken in this cycle.
+A copy loaded from the entry array would lag the array by a cycle and make R 9.
 
 A head burst whose channel is in XOFF is discarded, not held, and the partition gets a retry with the channel.
 The merge then discards every burst of that channel from that partition until a burst with ``out_replay`` arrives, which is checked again.
@@ -301,12 +445,16 @@ Framer
 ``tx_framer`` inserts burst and idle control words with CRC24 and the calendar, and compacts the words into four-slot groups with a shifter, so that a burst's data and control words leave back to back.
 Every control word carries the next calendar slot, 0 to 15 in turn, with Reset Calendar set on slot 0.
 Idle control words fill every slot that has nothing to send, and ``tx_valid`` is 1 in every cycle.
-A new burst may start only while the framer's backlog, together with a burst head waiting in the merge's output register, is at most 2 slots.
-The framer's compaction buffer holds at most 3 slots of backlog.
+A new burst may start only while the backlog that the framer will hold when the burst's head reaches it is at most 2 slots, that is while the backlog and the slots of the word in the merge's output register leave at most 2 slots after this cycle's group.
+The head then adds at most 5 slots, so the framer's compaction buffer holds at most 3 slots of backlog.
 The TX outputs leave rising-edge flops placed at the PHY's pins, with no logic after them.
 
-The framer does not pad bursts to the Interlaken BurstShort of 32 bytes, so a burst of fewer than four data words can be followed at once by the next burst control word.
-This affects only returns shorter than 32 bytes.
+A burst of fewer than four data words, which is a packet's last burst of 1 to 24 bytes, is padded with idle control words up to the fourth slot after its burst control word.
+Burst control words are therefore at least the Interlaken BurstShort of 32 bytes apart.
+Such a burst is a single merge word with its burst's head, end and ``eop``, whose ``bytes`` (0 meaning 32) gives fewer than four data words.
+The first idle word closes the burst with its EOP_Format, and every idle word takes the next calendar slot and gets its own CRC24, as any other idle word does.
+A padded burst takes five slots with its burst control word, as many as a burst of four data words, so the backlog bound of 3 slots still holds.
+Every padded burst raises the backlog by one slot, so at most three of them can follow each other before a cycle without a new word drains it.
 
 Flow control
 ------------
@@ -340,8 +488,11 @@ The bound runs from the RX word group that carries an XOFF at the PHY's pins to 
      - 19
 
 The testbench's XOFF run must hit this worst case, an XOFF that arrives in the cycle after the merge starts a 256-byte burst of that channel while the framer holds its backlog.
-The unit bench of the transmit path measured at worst 12 cycles from an XOFF at the merge to the channel's last TX word.
-With the receive side in front of it, the bound comes to at most 17 cycles.
+Neither the merge's start of a burst before its last word has arrived nor the framer's padding of short bursts changes a row.
+The merge still checks XOFF in the cycle in which it starts the burst and then sends the burst in 8 consecutive cycles, and a padded burst in the backlog takes no more slots than a burst of four data words, so the backlog stays at most 3 slots.
+The unit bench of the transmit path measured at worst 12 cycles from an XOFF at the merge to the channel's last TX word, with the merge that started a burst only once the whole burst was in its FIFO.
+With the receive side in front of it, the bound came to at most 17 cycles.
+It has not been run again with the present merge and framer.
 
 The far end must honour our XOFF within a stated time.
 It may finish a packet that it has started, but it starts no new packet on a channel whose XOFF bit left our TX pins more than 64 cycles earlier, counted to that packet's burst control word at our RX pins.
@@ -475,20 +626,54 @@ At the full PHY rate it delivered 227 of 300, a loss of 24% in 36 overflows, and
 In general a size holds at the full rate when four times its spine words do not exceed its PHY slots.
 
 On TX a returned packet takes the larger of its merge words and a quarter of its slots, in cycles.
-The workload returns are 32 bytes longer (96, 608 and 1,532 bytes), and 12 of them take 151.25 cycles for 4,636 bytes, 245 Gb/s of payload.
+The workload returns are 32 bytes longer (96, 608 and 1,532 bytes), and 12 of them take at least 151.25 cycles for 4,636 bytes, at most 245 Gb/s of payload.
+The bound is not quite reached, because a 256-byte burst brings 33 slots in 8 cycles and so raises the framer's backlog by a slot, which drains only in a cycle with fewer than four new slots.
 Because 244 Gb/s offered on RX would return 266 Gb/s, TX is the limit of the workload, and XOFF holds RX near 4,252 bytes per 151.25 cycles, 225 Gb/s.
 Both figures exceed 200 Gb/s.
 Back-to-back 65-byte returns take 3 merge words for 10 slots and reach only 173 Gb/s.
 
-The merge starts a burst only once its last word is in the FIFO, so that bursts leave without gaps.
-With 8 credits one partition alone therefore sends at most 8 words per 8 + R cycles, where R is the credit round trip.
-With R about 8 cycles (estimate) that is a 256-byte burst about every 16 cycles, half the TX rate, and the full rate needs traffic on at least two partitions.
-A single channel also waits for the ack of its packet's last burst before its next packet starts, which limits one channel alone on short packets.
+The merge starts a burst as soon as its first word is at the head of its FIFO, and the 8 credits cover the round trip of 8 cycles (Merge), so the merge can take a word from one partition alone in every cycle.
+One partition then meets limits of its own that four partitions share out.
+Its request side commits at most two packets in three cycles.
+Its 16 tags and 64 pending chunks are held from a packet's request until the ack of its last TX burst, so they must cover the cluster's latency and the wait for the channel's order.
+A channel sends its next packet only after the ack of its current packet's last burst, which limits one channel alone on short packets, and egress is idle whenever no channel has a releasable packet.
+
+A burst of fewer than four data words takes five slots, because the framer pads it to BurstShort (Framer).
+Each padded burst raises the framer's backlog by a slot, so back-to-back returns of 1 to 24 bytes take 4/3 cycles each, three in every four cycles, or 144 Gb/s for 24-byte returns.
 
 The workload run of the testbench offers a word group in every cycle, the 7:4:1 mix over all 256 channels, with returns 32 bytes longer.
 It prints ``FIGURE rx_gbps`` (payload accepted from the PHY without a drop) and ``FIGURE tx_gbps`` (payload sent to the PHY while bursts are waiting), each over at least 2,000 cycles, and both must reach 200.
 Every run that sends XOFF prints ``FIGURE xoff_cycles``, the worst case it saw, which must not exceed 20.
-None of these figures has been measured yet.
+The one-partition run (``+test=one_partition``) offers the same mix on the 64 channels of partition 3 alone and prints ``FIGURE rx_one_partition_gbps`` and ``FIGURE tx_one_partition_gbps``, which must reach 200 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure, seeds 1 to 3
+     - Merge that waited for a whole burst
+     - Present merge and framer
+   * - ``rx_gbps`` (``+test=workload``)
+     - 244.2 to 244.4
+     - 244.3 to 244.8
+   * - ``tx_gbps`` (``+test=workload``)
+     - 229.8 to 230.7
+     - 242.0 to 242.6
+   * - ``xoff_cycles`` (``+test=xoff``)
+     - 16
+     - 16
+   * - ``xoff_worst_cycles`` (``+test=xoff_worst``, seed 1)
+     - 16
+     - 16
+   * - ``rx_one_partition_gbps`` (``+test=one_partition``)
+     - 121.4 to 137.0
+     - 145.0 to 157.3
+   * - ``tx_one_partition_gbps`` (``+test=one_partition``)
+     - 138.2 to 141.9
+     - 169.0 to 172.7
+
+The one-partition figures still miss 200 Gb/s, and the merge is no longer the cause.
+Egress seldom lacks a credit but often has no releasable packet, and admission holds few of the partition's channels in XON while completed packets wait at the request side behind their channel's pending cap and fill the reassembly buffer (Design review, case C-5).
 
 Protocol models
 ===============
@@ -497,6 +682,11 @@ The tag and ordering rules of the cipher link and the context pipeline are model
 ``formal/cipher_link.m`` models the messages, that is issue, return in any order, release in channel order, tag and chunk reuse, reservation with its barrier, per-channel caps, and the merge's discard, retry, ack and replay.
 ``formal/context_pipe.m`` models the context pipeline cycle by cycle, with the register file's read and write edges, its three bypasses and the configuration writer.
 Both check ownership, data, order and deadlock, including that an XOFF on one channel never stops another and that a waiting long packet is eventually sent.
+The cipher link model has three channels, own places and the shared pool of the pending buffer, one packet in the model.
+Channel 1 is held in XOFF from the start with one packet to send, channel 0 sends two packets and may be held for ever while one of them is in flight, and channel 2 sends short and long packets and toggles its XOFF.
+The model checks that the pool and the own places are never exceeded, that channel 2 keeps delivering and that channel 0 delivers what it received unless it is held, and so that the barrier never waits for a parked packet.
+With 2 threads (``make model MODEL_THREADS=2``) it explored 1,876,944 states in 133 s, and a variant that let a channel in XOFF take its own place failed the liveness of channel 2.
+It leaves out admission and the reassembly buffer, more than two held channels and the depth that a channel keeps, so the reassembly limit under Cipher requests and the rate of one channel alone rest on the testbench.
 The rules that the models settled are stated in their own sections: the sizing rule of the pending cap and the barrier under Cipher requests, the order of acks and retries in the Wrangell-ILKN Interface (section Egress and merge protocol), and the bypass priority under Ingress and the context pipeline.
 
 The cipher link model did not finish at its full size.
@@ -538,6 +728,9 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
    * - top
      - 16,000
      - 47,838 cells and 16,481 registers with the partitions as black boxes, of which 9,313 registers are the merge's burst FIFOs
+
+The merge and framer of cases W-4 and W-5 (Design review) were changed after the freeze.
+With the present synthesis script the frozen top gives 47,955 cells, 16,481 registers and 23,425 um2, and the changed top 47,795 cells, 16,497 registers and 23,368 um2 (``make synth-top``).
 
 The plan counted the logic but not the storage that the function needs.
 A partition holds a queue of completed packets and the tag table, and the top holds the merge's FIFOs of 8 words for each partition.
