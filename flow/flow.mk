@@ -155,6 +155,29 @@ $(PART_DIR)/reports/constraints.ok: $(PART_DIR)/5_place.odb flow/stages/constrai
 
 place-part: $(PART_DIR)/5_place.odb $(PART_DIR)/reports/constraints.ok
 
+# Spare cells for metal-only ECOs, in groups spread over each level's logic after placement
+# 88 and 96 groups of four gates and a flop are about 1% of the synthesized cells (43,778 in a partition, 47,838 at the top).
+# Each entry of SPARE_CELLS is kind:master:level, the level at which the cell's inputs are tied.
+SPARE_PREFIX := eco_spare_
+SPARE_CELLS := inv:INVx2_ASAP7_75t_R:lo nand2:NAND2x1_ASAP7_75t_R:hi nor2:NOR2x1_ASAP7_75t_R:lo buf:BUFx4_ASAP7_75t_R:lo \
+  flop:SDFHx1_ASAP7_75t_R:lo
+SPARE_TIE_HIGH := TIEHIx1_ASAP7_75t_R
+SPARE_TIE_LOW := TIELOx1_ASAP7_75t_R
+SPARE_GROUPS_$(PART) := 88
+SPARE_SETTINGS = $(SPARE_PREFIX) $(SPARE_CELLS) $(SPARE_TIE_HIGH) $(SPARE_TIE_LOW)
+export SPARE_PREFIX SPARE_CELLS SPARE_TIE_HIGH SPARE_TIE_LOW SPARE_GROUPS_$(PART)
+
+$(PART_DIR)/spares.stamp: $(PART_DIR)/5_place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PART_DIR)/5_place.def flow/stages/spares.tcl $(STAGE_SCRIPTS) $(PART_SDC) \
+	  --value "$(SPARE_SETTINGS) $(SPARE_GROUPS_$(PART))"
+
+$(PART_DIR)/5_1_spares.odb: $(PART_DIR)/spares.stamp
+	$(call run_stage,spares,$(PART),$(PART_DIR)/5_place.odb,$(PART_DIR))
+	grep "^spares:" $(PART_DIR)/logs/spares.log
+
+spares-part: $(PART_DIR)/5_1_spares.odb
+.PHONY: spares-part
+
 # Partition floorplan and scan targets, held by the project's own check
 .PHONY: check-floorplan
 check-floorplan: $(PART_DIR)/5_place.odb
@@ -189,14 +212,15 @@ equiv-part: $(PART_DIR)/equiv/result.json
 CTS_BUFFERS := BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW := 40
-# SRAM clock pins lead their input registers by this much at the fast corner, behind buffers of their own
-CTS_MEMORY_LEAD := 50
+# SRAM clock pins lead their input registers by this much at the fast corner, behind buffers of their own.
+# The lead grows by about two thirds at the slow corner, so 42 ps and a tolerance of 8 keep it under 100 ps there.
+CTS_MEMORY_LEAD := 42
 CTS_MEMORY_SCENE := FF
 CTS_MEMORY_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MEMORY_REACH := 100
 CTS_MEMORY_DELAY_CELL := BUFx2_ASAP7_75t_R
 CTS_MEMORY_DELAYS := 6
-CTS_MEMORY_TOLERANCE := 10
+CTS_MEMORY_TOLERANCE := 8
 CTS_FORWARDED_CLOCK := clink_clk
 CTS_LINK_PORTS := creq_* crsp_* clink_rst_n
 SETUP_MARGIN := 10
@@ -223,13 +247,13 @@ export ROUTE_TIME_LIMIT FILL_CELLS
 .PHONY: cts-part global-route-part route-part final-part gds-part
 
 # Partition clock tree, with setup and hold repair at both corners
-$(PART_DIR)/cts.stamp: $(PART_DIR)/5_place.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(PART_DIR)/5_place.def flow/stages/cts.tcl flow/memory_clocks.tcl flow/report_corners.tcl \
+$(PART_DIR)/cts.stamp: $(PART_DIR)/5_1_spares.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PART_DIR)/5_1_spares.def flow/stages/cts.tcl flow/memory_clocks.tcl flow/spare_clocks.tcl flow/report_corners.tcl \
 	  $(STAGE_SCRIPTS) $(PART_SDC) --value "$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MEMORY_LEAD) $(CTS_MEMORY_SCENE) \
 	  $(CTS_MEMORY_BUFFER) $(CTS_MEMORY_REACH) $(CTS_MEMORY_DELAY_CELL) $(CTS_MEMORY_DELAYS) $(CTS_MEMORY_TOLERANCE) $(CTS_LINK_PORTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DONT_USE) $(PORT_BUFFER) $(REPAIR_CORNERS)"
 
 $(PART_DIR)/6_cts.odb: $(PART_DIR)/cts.stamp
-	$(call run_stage,cts,$(PART),$(PART_DIR)/5_place.odb,$(PART_DIR),,$(REPAIR_CORNERS))
+	$(call run_stage,cts,$(PART),$(PART_DIR)/5_1_spares.odb,$(PART_DIR),,$(REPAIR_CORNERS))
 	cat $(PART_DIR)/reports/cts_timing.txt
 
 cts-part: $(PART_DIR)/6_cts.odb
@@ -388,11 +412,11 @@ $(TOP_DIR)/3_scan.odb: $(TOP_DIR)/scan.stamp
 
 # Top placement: the register slave's flops make a chain of their own, and no chain ends on a synchronizer's first stage
 $(TOP_DIR)/global_place.stamp: $(TOP_DIR)/3_scan.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/3_scan.def flow/stages/global_place.tcl $(STAGE_SCRIPTS) $(TOP_SDC) \
+	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/3_scan.def $(TOP_DIR)/plan.tcl flow/stages/top_global_place.tcl $(STAGE_SCRIPTS) $(TOP_SDC) \
 	  --value "$(PLACE_DENSITY) $(SIGNAL_LAYERS_$(TOP)) $(CLOCK_LAYERS_$(TOP))"
 
 $(TOP_DIR)/4_global_place.odb: $(TOP_DIR)/global_place.stamp
-	$(call run_stage,global_place,$(TOP),$(TOP_DIR)/3_scan.odb,$(TOP_DIR))
+	$(call run_stage,top_global_place,$(TOP),$(TOP_DIR)/3_scan.odb,$(TOP_DIR))
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/4_global_place.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/4_global_place.def $(TOP_DIR)/registers_by_clock.txt flow/scan_stitch.py \

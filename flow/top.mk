@@ -57,7 +57,9 @@ TOP_TRUNK_LAYERS := M6-M7
 TOP_CTS_MAX_SKEW := 30
 TOP_BALANCE_ROUNDS := 12
 TOP_BALANCE_TOLERANCE := 10
-TOP_SETUP_MARGIN := 0
+# Setup margin of the repair on placement estimates, which read the long wires between the bottom band and the
+# partitions' pins short of the routed wires
+TOP_SETUP_MARGIN := 40
 TOP_HOLD_MARGIN := 10
 # Slew and load margin of the repair on placement estimates, which read the routed partitions' scan outputs 3% short
 TOP_SLEW_MARGIN := 15
@@ -70,12 +72,28 @@ export TOP_CTS_CORNERS TOP_TRUNK_BUFFER TOP_CTS_BUFFERS TOP_TRUNK_STEP TOP_TRUNK
 export TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_SLEW_MARGIN TOP_SCAN_BUFFER TOP_CLOCK_ROOT_INST TOP_CLOCK_ROOT_PIN
 export TOP_PART := $(PART)
 
-$(TOP_DIR)/cts.stamp: $(TOP_DIR)/5_place.odb $(TOP_PART_VIEWS) FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/5_place.def flow/stages/top_cts.tcl $(STAGE_SCRIPTS) $(TOP_SDC) \
+# Top spare cells on the placed top, with ideal clocks like the stages before the tree
+SPARE_GROUPS_$(TOP) := 96
+export SPARE_GROUPS_$(TOP)
+$(TOP_DIR)/5_1_spares.odb: private EXTRA_LIBS_$(TOP) = $(IDEAL_LIBS_$(TOP))
+
+$(TOP_DIR)/spares.stamp: $(TOP_DIR)/5_place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/5_place.def flow/stages/spares.tcl $(STAGE_SCRIPTS) $(TOP_SDC) \
+	  --value "$(SPARE_SETTINGS) $(SPARE_GROUPS_$(TOP))"
+
+$(TOP_DIR)/5_1_spares.odb: $(TOP_DIR)/spares.stamp
+	$(call run_stage,spares,$(TOP),$(TOP_DIR)/5_place.odb,$(TOP_DIR))
+	grep "^spares:" $(TOP_DIR)/logs/spares.log
+
+spares-top: $(TOP_DIR)/5_1_spares.odb
+.PHONY: spares-top
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/5_1_spares.odb $(TOP_PART_VIEWS) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/5_1_spares.def flow/stages/top_cts.tcl flow/spare_clocks.tcl $(STAGE_SCRIPTS) $(TOP_SDC) \
 	  $(TOP_PART_VIEWS) --value "$(TOP_CTS_SETTINGS)"
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/cts.stamp
-	$(call run_stage,top_cts,$(TOP),$(TOP_DIR)/5_place.odb,$(TOP_DIR))
+	$(call run_stage,top_cts,$(TOP),$(TOP_DIR)/5_1_spares.odb,$(TOP_DIR))
 	cat $(TOP_DIR)/reports/cts_timing.txt
 
 cts-top: $(TOP_DIR)/6_cts.odb
@@ -118,14 +136,15 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/route.stamp
 	$(call run_stage,top_route,$(TOP),$(TOP_DIR)/7_global_route.odb,$(TOP_DIR))
 	cat $(TOP_DIR)/reports/route_timing.txt
 
-# Top hold repair on the routed and extracted layout, for the misses that detailed routing leaves
+# Top setup and hold repair on the routed and extracted layout, for the misses that detailed routing leaves
+TOP_ECO_SETUP_MARGIN := 10
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_BUFFER_PERCENT := 2
-export TOP_ECO_HOLD_MARGIN TOP_ECO_BUFFER_PERCENT
+export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_BUFFER_PERCENT
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/6_route.def flow/stages/top_eco.tcl $(STAGE_SCRIPTS) flow/report_corners.tcl $(TOP_SDC) \
-	  $(TOP_PART_VIEWS) --value "$(FILL_CELLS) $(TOP_ROUTE_TIME_LIMIT) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_BUFFER_PERCENT) $(TOP_CTS_CORNERS)"
+	  $(TOP_PART_VIEWS) --value "$(FILL_CELLS) $(TOP_ROUTE_TIME_LIMIT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_BUFFER_PERCENT) $(TOP_CTS_CORNERS)"
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/eco.stamp
 	$(call run_stage,top_eco,$(TOP),$(TOP_DIR)/6_route.odb,$(TOP_DIR))

@@ -9,6 +9,20 @@ import re
 M6_TRACK = (0.016, 0.064)
 M5_TRACK = (0.012, 0.048)
 
+# Region sizes of the top's units, um
+REGION_GAP = 2.0
+REGION_STRIP = 11.0
+REGION_PIN_REACH = 4.0
+REGION_LOWER_HEIGHT = 50.0
+REGION_DEFRAMER_WIDTH = 114.0
+REGION_FLOW_WIDTH = 22.0
+REGION_SPINE_INSET = 4.0
+REGION_STAGE_DEPTH = 9.0
+REGION_STAGE_WIDTH = 24.0
+REGION_REGS_DEPTH = 30.0
+FOOT_CORNER = 12.0
+FOOT_DENSITY = 40
+
 
 def on_track(value, track, up=True):
     offset, pitch = track
@@ -26,6 +40,31 @@ def lef_size(path, name):
             elif inside and words and words[0] == "SIZE":
                 return float(words[1]), float(words[3])
     raise SystemExit(f"top_floorplan: no SIZE of {name} in {path}")
+
+
+def signal_pin_span(path, name):
+    """Lowest and highest signal pin of a LEF macro, in y."""
+    inside, pin, signal, ys = False, None, False, []
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words[:2] == ["MACRO", name]:
+                inside = True
+            elif not inside:
+                continue
+            elif words[:1] == ["PIN"]:
+                pin, signal = words[1], False
+            elif pin and words[:2] in (["USE", "SIGNAL"], ["USE", "CLOCK"]):
+                signal = True
+            elif pin and signal and words[:1] == ["RECT"]:
+                ys += [float(words[2]), float(words[4])]
+            elif pin and words[:2] == ["END", pin]:
+                pin = None
+            elif words[:2] == ["END", name]:
+                break
+    if not ys:
+        raise SystemExit(f"top_floorplan: no signal pins of {name} in {path}")
+    return min(ys), max(ys)
 
 
 def partition_pins(path):
@@ -143,6 +182,51 @@ def main():
     if missing:
         raise SystemExit(f"top_floorplan: no place for {missing[:6]}")
 
+    # Regions of the top's units along the data flow. RX capture and the TX flops stand in a strip at the PHY's pins.
+    # The merge takes the upper half of the band right of the PHY, below the spine, where all four egress ports come
+    # down, and the deframer, flow control and framer its lower half, in the order of the XOFF path. A stage of the
+    # spine stands at its foot and one at each row's ingress pins, and the core registers and the register slave under
+    # the top edge. Each reset synchronizer stands beside its reset port, the core's below the strip. A region of
+    # register stages takes only registers.
+    pin_low, pin_high = signal_pin_span(args.phy_lef, "ilkn_phy")
+    spine_left = left + part_width
+    spine_middle = spine_left + args.spine / 2
+    ingress = [y for pin, (_, _, y) in local.items() if pin.startswith("in_")]
+    row_top = upper + part_height
+    strip_left = phy_width + args.keep_out
+    strip = strip_left + REGION_STRIP
+    half = REGION_LOWER_HEIGHT
+    gap = REGION_GAP
+    deframer_end = strip + gap + REGION_DEFRAMER_WIDTH
+    flow_end = deframer_end + gap + REGION_FLOW_WIDTH
+    spine = (spine_left + REGION_SPINE_INSET, right - REGION_SPINE_INSET)
+    stage = (spine_middle - REGION_STAGE_WIDTH / 2, spine_middle + REGION_STAGE_WIDTH / 2)
+    regions = [
+        ("phy_pins", ["u_rx_capture.*"], "u_phy", "registers",
+         [(strip_left, pin_low - REGION_PIN_REACH, strip, pin_high + REGION_PIN_REACH)]),
+        ("core_reset", ["u_reset_ctrl.u_core_sync.*"], None, "registers",
+         [(strip_left, gap / 2, strip, pin_low - REGION_PIN_REACH - gap / 2)]),
+        ("spine_bottom", ["u_rx_spine.bottom_*"], None, "registers",
+         [(spine[0], lower, spine[1], lower + REGION_STAGE_DEPTH)]),
+        ("spine_lower", ["u_rx_spine.lower_*"], None, "registers",
+         [(stage[0], lower + min(ingress), stage[1], lower + max(ingress))]),
+        ("spine_upper", ["u_rx_spine.upper_*"], None, "registers",
+         [(stage[0], row_top - max(ingress), stage[1], row_top - min(ingress))]),
+        ("merge", ["u_tx_merge.*"], None, "unit", [(strip + gap, half + gap, width - gap, lower - gap)]),
+        ("deframer", ["u_rx_deframer.*"], None, "unit", [(strip + gap, gap, deframer_end, half)]),
+        ("flow_ctrl", ["u_flow_ctrl.*"], None, "unit", [(deframer_end + gap, gap, flow_end, half)]),
+        ("framer", ["u_tx_framer.*"], None, "unit", [(flow_end + gap, gap, width - gap, half)]),
+        ("core_regs", ["u_core_regs.*"], None, "unit", [(spine[0], row_top - REGION_REGS_DEPTH, spine[1], row_top)]),
+        ("axi_regs", ["u_axi_regs.*", "u_reset_ctrl.u_axi_sync.*", "u_reset_ctrl.u_core_axi_sync.*"], None, "unit",
+         [(spine[0], row_top + gap, spine[1], height - gap)]),
+    ]
+    # Keep the spine's foot sparse at the lower partitions' inner corners, where their egress turns down into the band
+    foot_corners = [(spine_left, lower - FOOT_CORNER, spine_left + FOOT_CORNER, lower + FOOT_CORNER),
+                    (right - FOOT_CORNER, lower - FOOT_CORNER, right, lower + FOOT_CORNER)]
+    for name, _, _, _, boxes in regions:
+        for x0, y0, x1, y1 in boxes:
+            print(f"top_floorplan: region {name} x {x0:.1f} to {x1:.1f}, y {y0:.1f} to {y1:.1f} ({(x1 - x0) * (y1 - y0):.0f} um2)")
+
     with open(args.pins_tcl, "w") as out:
         for port, layer, x, y, size in places:
             out.write(f"place_pin -pin_name {{{port}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{{size[0]:.3f} {size[1]:.3f}}}\n")
@@ -152,9 +236,21 @@ def main():
         for block in blocks:
             out.write(f"  {{{block['name']} {block['x']:.3f} {block['y']:.3f} {block['orient']}}}\n")
         out.write("}\n")
+        out.write(f"set foot_density {FOOT_DENSITY}\nset foot_corners {{\n")
+        for x0, y0, x1, y1 in foot_corners:
+            out.write(f"  {{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}\n")
+        out.write("}\n")
+        out.write("set unit_regions {\n")
+        for name, patterns, drives, kind, boxes in regions:
+            corners = " ".join(f"{{{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f}}}" for x0, y0, x1, y1 in boxes)
+            out.write(f"  {{{name} {{{' '.join(patterns)}}} {{{drives or ''}}} {kind} {{{corners}}}}}\n")
+        out.write("}\n")
     with open(args.json, "w") as out:
         json.dump({"die_width": width, "die_height": height, "spine": [left + part_width, right], "blocks": blocks,
-                   "keep_out": args.keep_out, "pins": len(places)}, out, indent=2)
+                   "keep_out": args.keep_out, "pins": len(places),
+                   "regions": [{"name": name, "patterns": patterns, "drives": drives, "kind": kind, "boxes": boxes}
+                               for name, patterns, drives, kind, boxes in regions],
+                   "foot_corners": foot_corners, "foot_density": FOOT_DENSITY}, out, indent=2)
     print(f"top_floorplan: {len(places)} pins, {len(spine_ports)} of them on the spine's top edge every {stride} M5 tracks")
 
 

@@ -236,6 +236,7 @@ def main():
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period in ns")
     parser.add_argument("--extra", type=int, default=96, help="cycles past the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spare-prefix", default="eco_spare_", help="name prefix of the spare flops, which no chain holds")
     args = parser.parse_args()
 
     try:
@@ -278,6 +279,16 @@ def main():
     except Unreadable as error:
         say(f"FAIL cannot run: {error}")
         sys.exit(2)
+
+    # Scan flops in no chain: only the spares may stand there
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    loose = sorted(name for name, master in instances.items()
+                   if SCAN_FLOP.match(FLAVOUR.sub("_ASAP7_75t_R", master)) and name not in chained)
+    strays = [name for name in loose if not name.startswith(args.spare_prefix)]
+    say(f"{len(loose) - len(strays)} spare scan flops ({args.spare_prefix}*) in no chain")
+    if strays:
+        say(f"FAIL {len(strays)} scan flops that are not spares are in no chain: {', '.join(strays[:4])}")
+        sys.exit(1)
 
     # Scratch netlist, flop wrappers, patterns and testbench
     os.makedirs(args.out, exist_ok=True)

@@ -51,6 +51,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
+# The spare cells (eco_spare_*) need no entry. Their inputs are tied through tie cells and their outputs are open, so
+# structure finds no unread input or undriven net in them, and no output of theirs reaches a port, a register or a macro,
+# so equiv and rtl leave them out of every cone. An [[allow]] that named them would match no finding and fail.
+
 # The configuration bus is the register slave's 32-bit bus, and a partition's only writable fields are 16-bit cipher handles
 [[allow]]
 what = "unread_input"

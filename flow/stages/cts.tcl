@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/memory_clocks.tcl
+source $::env(FLOW_SCRIPTS)/spare_clocks.tcl
 source $::env(FLOW_SCRIPTS)/report_corners.tcl
 set block [ord::get_db_block]
 set root [get_full_name [get_nets -of [get_ports clk]]]
@@ -34,9 +35,10 @@ if {$forward_driver eq "" || ![regexp {^BUF} [[$forward_driver getMaster] getNam
 set forward_input [$forward_driver findITerm A]
 $forward_input disconnect
 
-# Build the register tree
+# Build the register tree, then hang the spare flops on its leaves
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+hang_spare_flops $block [$block findNet $root] $::env(SPARE_PREFIX)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

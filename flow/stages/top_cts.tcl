@@ -3,6 +3,7 @@
 # Build the tree at the slow corner and repair hold at both
 set ::env(FLOW_CORNER) $::env(TOP_CTS_CORNERS)
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(FLOW_SCRIPTS)/spare_clocks.tcl
 set block [ord::get_db_block]
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -134,6 +135,26 @@ clock_tree_synthesis -clk_nets [concat $gated_nets [[[$block findBTerm axi_aclk]
   -root_buf $::env(TOP_TRUNK_BUFFER) -max_skew $::env(TOP_CTS_MAX_SKEW)
 clock_tree_synthesis -clk_nets [$top_root_net getName] -buf_list $::env(TOP_CTS_BUFFERS) -root_buf $::env(TOP_TRUNK_BUFFER) \
   -max_skew $::env(TOP_CTS_MAX_SKEW)
+
+# Hang the spare flops on the leaves of the root's tree
+hang_spare_flops $block $root_net $::env(SPARE_PREFIX)
+
+# Route the tree's inner nets, between its buffers and gates, on the trunk's layers, because on the lower layers the
+# router's detours in the crowded bottom band made the registers there later than the placement estimate
+set inner_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_nets} continue
+  set loads 0
+  set inner 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr loads
+    if {![regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} { set inner 0 }
+  }
+  if {$loads && $inner} { lappend inner_nets [$net getName] }
+}
+set_net_routing -layers $::env(TOP_TRUNK_LAYERS) $inner_nets
+puts "cts: [llength $inner_nets] inner nets of the trees on $::env(TOP_TRUNK_LAYERS)"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -1,4 +1,4 @@
-# Top hold repair on the routed layout
+# Top setup and hold repair on the routed layout
 
 set ::env(FLOW_CORNER) $::env(TOP_CTS_CORNERS)
 set ::clock_tree_built 1
@@ -13,35 +13,43 @@ file mkdir $::env(FLOW_OUT)/reports
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_corners $::env(FLOW_OUT)/reports/eco_before.txt
 
-# Keep every placed cell where it is, so that only the repair's new cells move
+# Keep every placed cell where it is, so that only the repair's new and resized cells move
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair the hold misses that routing left, with the scan enable free as in the earlier repairs
+# Repair the setup misses that routing left on long wires, then the hold misses, with the scan enable free as in the earlier repairs
 remove_fillers
 unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_buffer_percent $::env(TOP_ECO_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_missed_only -max_buffer_percent $::env(TOP_ECO_BUFFER_PERCENT)
 
-# Legalize the new cells around the locked ones
+# Legalize the new and resized cells around the locked ones
 set added {}
+set resized 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
-  } else {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
     lappend added $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend added $inst
+    incr resized
+  } elseif {[$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus LOCKED
   }
 }
-puts "eco: [llength $added] cells added"
+puts "eco: [expr {[llength $added] - $resized}] cells added, $resized resized"
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name]} { $inst setPlacementStatus [dict get $before $name] }
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus [dict get $before $name] }
 }
 check_placement -verbose
 
-# Take the wires off every net that an added cell touches, which the router then routes again
+# Take the wires off every net that an added or resized cell touches, which the router then routes again
 set touched [dict create]
 foreach inst $added {
   foreach iterm [$inst getITerms] {
