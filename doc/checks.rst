@@ -6,7 +6,7 @@ The sign-off command measures most of the targets in the Wrangell-ILKN Specifica
 The project's own checks cover the rest, at both levels, from the flow's build folders.
 Each check prints its progress, ends with ``PASS`` or ``FAIL``, and exits non-zero on a miss.
 A missing, cut-short or unparsed input is a failure, never a pass.
-You run them from the repository's root after ``make place``, or all of them at once with ``make checks``.
+You run them from the repository's root after ``make place``, the clock check once both levels are routed, or all of them at once with ``make checks``.
 The flat timing check needs the sign-off runs of both levels as well.
 
 .. list-table::
@@ -23,7 +23,7 @@ The flat timing check needs the sign-off runs of both levels as well.
      - Partition utilization 54% +- 1 point, SLVT at most 32% of cells, hold buffers under 10% of cell area
    * - ``check-clocks``
      - ``scripts/check_clock_tree.tcl``, ``scripts/check_clocks.py``
-     - ``6_cts.odb`` of each level
+     - ``final.odb`` of the partition and ``6_final.odb`` of the top, extracted, at SS and FF
      - Insertion from ``clk_out`` at most 600 ps, skew at most 100 ps across both levels, SRAM clock lead 0 to 100 ps
    * - ``check-scan``
      - ``scripts/check_scan.py``
@@ -53,10 +53,14 @@ Set ``CHECK_DEF_wrangell_part`` to check a later stage.
 Clock insertion and skew
 ========================
 
-``make check-clocks`` runs ``scripts/check_clock_tree.tcl`` in a router session on each level's database after the clock tree (``CLOCK_DB_wrangell_part``, ``CLOCK_DB_wrangell``) and writes every register and macro clock pin of ``core_clk`` with its late and early arrival at the slow corner to ``build/checks/clocks/LEVEL.txt``.
-Arrivals are measured from the partition's ``clk`` pin and from the PHY's ``clk_out`` pin, with propagated clocks and placement parasitics.
+``make check-clocks`` times the clock trees of both levels as routed.
+It runs ``scripts/check_clock_tree.tcl`` in a router session for each level and corner, on the partition's ``final.odb`` and the top's ``6_final.odb`` (``CLOCK_DB_wrangell_part``, ``CLOCK_DB_wrangell``), with the router's own extraction, as the partition's timing views are written, and with the constraints read again after it.
+The top reads the partition's timing view of the same corner.
+Each session writes every register and macro clock pin of ``core_clk`` with its late and early arrival to ``build/checks/clocks/LEVEL_CORNER.txt``, at the slow (``SS``) and the fast (``FF``) corner.
+Arrivals are measured from the partition's ``clk`` pin and from the PHY's ``clk_out`` pin, with propagated clocks.
 The PHY's own pins are the root's source and are not sinks, and the register slave's ``axi_clk`` registers are counted and left out, because the limits bind the tree from the PHY's clock pin.
-``scripts/check_clocks.py`` then adds the top's arrival at each partition's ``clk`` pin to the partition's own insertion and judges three figures over both levels.
+``scripts/check_clocks.py`` then adds the top's arrival at each partition's ``clk`` pin to the partition's own insertion and judges three figures over both levels, at each corner on its own, against the same limits.
+The target fails if either corner does.
 
 - Insertion: the latest late arrival at any register or macro clock pin, against 600 ps.
 - Skew: the spread of late arrivals over the register clock pins, against 100 ps.
@@ -66,6 +70,37 @@ The clock tree script writes the launching registers' mean arrival for each SRAM
 The check was seen to fail on a report without those lines (``cannot run: no launching registers``), on one with a launching mean moved to 500 ps (lead 236.5 ps), and on the partition of commit ``ce00b48``, whose two bank 1 high macros led by 133.9 and 159.6 ps.
 
 A sink with no buffer between it and the root fails the check, so that a database without a tree never passes on ideal or unbuffered arrivals.
+A database that is not routed stops its session, because there is nothing to extract, and the judge refuses reports of different corners or parasitics.
+``CLOCK_PARASITICS=placement`` times a database before routing on placement estimates instead, as the check did up to the top's floorplan by region, and each report names its corner and parasitics.
+
+The first run on the routed layouts, recorded in Top floorplan by region, failed at the slow corner on the memory lead alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 14 20 14
+
+   * - Corner
+     - Partitions' clock pins
+     - Insertion
+     - Skew
+     - Memory lead
+     - Verdict
+   * - SS
+     - 206.2 to 207.0 ps
+     - 525.8 ps
+     - 55.9 ps
+     - 48.6 to 100.9 ps
+     - FAIL
+   * - FF
+     - 147.2 to 147.7 ps
+     - 341.9 ps
+     - 65.9 ps
+     - 31.0 to 61.0 ps
+     - PASS
+
+The partition's layout of commit ``07ec753`` has the reassembly buffer's bank 0 high macro 100.9 ps ahead of its 153 launching registers at the slow corner, 0.9 ps over the limit, where placement parasitics gave 97.7 ps.
+This miss stays listed until the partition's memory branches are built again.
+The check also failed on the routed databases with ``INSERTION_LIMIT=500`` (``FAIL insertion: 525.8 ps``), on the top's database before routing given as ``CLOCK_DB_wrangell`` (``is not routed, so it has nothing to extract``, then ``cannot run``), and, in the judge alone, on the partition's slow-corner report against the top's fast-corner one (``cannot run: the partition was timed at SS``).
 
 Scan shift
 ==========

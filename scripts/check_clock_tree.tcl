@@ -1,13 +1,26 @@
 # Clock insertion at every sink of one level
 
+set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 set block [ord::get_db_block]
 set root_name $::env(CHECK_CLOCK_ROOT)
 set hardened [split $::env(CHECK_CLOCK_BLOCKS)]
 
-# Time the tree as built
+# Time the tree as built, on the router's extraction of a routed database or on placement estimates before routing;
+# the constraints are read again after extraction, as for the timing views
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set parasitics $::env(CHECK_CLOCK_PARASITICS)
+if {$parasitics eq "extracted"} {
+  if {![design_is_routed]} { error "clock tree: $::env(FLOW_IN) is not routed, so it has nothing to extract" }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+} elseif {$parasitics eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  error "clock tree: parasitics $parasitics, not extracted or placement"
+}
+puts "clock tree: $::env(FLOW_IN) at $corner with $parasitics parasitics"
 
 # Find the root, a port of the level or a pin of the PHY
 set root [get_ports -quiet $root_name]
@@ -99,6 +112,8 @@ proc tree_depth {block pin_name root_net} {
 set report [open $::env(CHECK_CLOCK_REPORT).part w]
 puts $report "level $::env(FLOW_TOP)"
 puts $report "root $root_name"
+puts $report "corner $corner"
+puts $report "parasitics $parasitics"
 set unknown 0
 set flat 0
 foreach sink $sinks {

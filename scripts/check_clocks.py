@@ -11,14 +11,15 @@ class Unreadable(Exception):
 
 def read_report(path):
     """Level, root and sinks of a report of the clock tree script."""
-    report = {"level": None, "root": None, "sinks": [], "unknown": [], "end": None, "launch": {}, "nolaunch": []}
+    report = {"level": None, "root": None, "corner": None, "parasitics": None, "sinks": [], "unknown": [], "end": None,
+              "launch": {}, "nolaunch": []}
     try:
         with open(path) as text:
             for number, line in enumerate(text, 1):
                 words = line.split()
                 if not words:
                     continue
-                if words[0] in ("level", "root") and len(words) == 2:
+                if words[0] in ("level", "root", "corner", "parasitics") and len(words) == 2:
                     report[words[0]] = words[1]
                 elif words[0] == "end" and len(words) == 2:
                     report["end"] = int(words[1])
@@ -38,8 +39,8 @@ def read_report(path):
         raise Unreadable(f"cannot read {path}: {error}")
     except ValueError as error:
         raise Unreadable(f"{path}: {error}")
-    if report["level"] is None or report["root"] is None or not report["sinks"]:
-        raise Unreadable(f"{path}: no level, root or sink")
+    if None in (report["level"], report["root"], report["corner"], report["parasitics"]) or not report["sinks"]:
+        raise Unreadable(f"{path}: no level, root, corner, parasitics or sink")
     if report["end"] != len(report["sinks"]) + len(report["unknown"]):
         raise Unreadable(f"{path}: {len(report['sinks']) + len(report['unknown'])} sinks read, the last line says {report['end']}")
     return report
@@ -90,6 +91,10 @@ def main():
         print(f"check_clocks: reading {args.top}", flush=True)
         top = read_report(args.top)
         tree(top)
+        if (top["corner"], top["parasitics"]) != (part["corner"], part["parasitics"]):
+            raise Unreadable(f"the partition was timed at {part['corner']} on {part['parasitics']} parasitics, "
+                             f"the top at {top['corner']} on {top['parasitics']}")
+        print(f"check_clocks: both levels at {top['corner']} on {top['parasitics']} parasitics", flush=True)
         blocks = [sink for sink in top["sinks"] if sink["kind"] == "block"]
         own = [sink for sink in top["sinks"] if sink["kind"] != "block"]
         verdict("partition clock pins", len(blocks) == args.copies, f"{len(blocks)} found at the top, {args.copies} expected")
@@ -141,7 +146,7 @@ def main():
         print(f"check_clocks: for reference, the same pins lead the mean of all the partition's registers ({register_mean:.1f} ps) "
               f"by {ahead[0]:.1f} to {ahead[-1]:.1f} ps", flush=True)
 
-    print(f"check_clocks: {'FAIL ' + ', '.join(faults) if faults else 'PASS'}")
+    print(f"check_clocks: {top['corner']} {'FAIL ' + ', '.join(faults) if faults else 'PASS'}")
     sys.exit(1 if faults else 0)
 
 

@@ -22,8 +22,10 @@ CHECK_DEF_$(PART) ?= $(PART_DIR)/5_place.def
 CHECK_DEF_$(TOP) ?= $(TOP_DIR)/5_place.def
 CHECK_NETLIST_$(PART) ?= $(PART_DIR)/5_place.v
 CHECK_NETLIST_$(TOP) ?= $(TOP_DIR)/5_place.v
-CLOCK_DB_$(PART) ?= $(PART_DIR)/6_cts.odb
-CLOCK_DB_$(TOP) ?= $(TOP_DIR)/6_cts.odb
+CLOCK_DB_$(PART) ?= $(PART_DIR)/final.odb
+CLOCK_DB_$(TOP) ?= $(TOP_DIR)/6_final.odb
+CLOCK_PARASITICS ?= extracted
+CLOCK_CORNERS := SS FF
 CLOCK_ROOT_$(PART) := clk
 CLOCK_ROOT_$(TOP) := u_phy/clk_out
 
@@ -46,24 +48,27 @@ check-targets:
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(EXTRA_LEFS_$(TOP)) || status=1; \
 	exit $$status
 
-# Clock arrivals of one level after the tree; a failed run leaves no report, which fails the check
+# Clock arrivals of one level at one corner: $(1) level, $(2) corner; a failed run leaves no report, which fails the check
 define clock_report
 mkdir -p $(CHECKS_DIR)/clocks; \
-FLOW_SCRIPTS=$(CURDIR)/flow FLOW_TOP=$(1) FLOW_IN=$(CLOCK_DB_$(1)) FLOW_SDC=$(CURDIR)/constraints/$(1).sdc \
+FLOW_SCRIPTS=$(CURDIR)/flow FLOW_TOP=$(1) FLOW_IN=$(CLOCK_DB_$(1)) FLOW_SDC=$(CURDIR)/constraints/$(1).sdc FLOW_CORNER=$(2) \
 FLOW_MACRO_LEFS="$(MACRO_LEFS) $(EXTRA_LEFS_$(1))" FLOW_MACRO_LIBS="$(MACRO_LIBS) $(EXTRA_LIBS_$(1))" \
-CHECK_CLOCK_ROOT=$(CLOCK_ROOT_$(1)) CHECK_CLOCK_NAME=core_clk CHECK_CLOCK_BLOCKS=$(PART) CHECK_CLOCK_REPORT=$(CHECKS_DIR)/clocks/$(1).txt \
-$(place_and_route) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clocks/$(1).log 2>&1 \
-  && grep "^clock tree:" $(CHECKS_DIR)/clocks/$(1).log \
-  || (tail -20 $(CHECKS_DIR)/clocks/$(1).log; echo "check-clocks: the clock tree script failed on $(CLOCK_DB_$(1))")
+CHECK_CLOCK_ROOT=$(CLOCK_ROOT_$(1)) CHECK_CLOCK_NAME=core_clk CHECK_CLOCK_BLOCKS=$(PART) CHECK_CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+CHECK_CLOCK_REPORT=$(CHECKS_DIR)/clocks/$(1)_$(2).txt \
+$(place_and_route) scripts/check_clock_tree.tcl > $(CHECKS_DIR)/clocks/$(1)_$(2).log 2>&1 \
+  && grep "^clock tree:" $(CHECKS_DIR)/clocks/$(1)_$(2).log \
+  || (tail -20 $(CHECKS_DIR)/clocks/$(1)_$(2).log; echo "check-clocks: the clock tree script failed on $(CLOCK_DB_$(1)) at $(2)");
 endef
 
-# Insertion from the PHY's clock pin and skew across both levels
+# Insertion from the PHY's clock pin and skew across both levels, at each corner, on the routed and extracted databases
 check-clocks:
-	rm -f $(CHECKS_DIR)/clocks/$(PART).txt $(CHECKS_DIR)/clocks/$(TOP).txt
-	@$(call clock_report,$(PART))
-	@$(call clock_report,$(TOP))
-	$(PYTHON) scripts/check_clocks.py --part $(CHECKS_DIR)/clocks/$(PART).txt --top $(CHECKS_DIR)/clocks/$(TOP).txt \
-	  --insertion $(INSERTION_LIMIT) --skew $(SKEW_LIMIT) --memory-lead $(MEMORY_LEAD_LIMIT)
+	rm -f $(foreach corner,$(CLOCK_CORNERS),$(CHECKS_DIR)/clocks/$(PART)_$(corner).txt $(CHECKS_DIR)/clocks/$(TOP)_$(corner).txt)
+	@$(foreach corner,$(CLOCK_CORNERS),$(call clock_report,$(PART),$(corner)) $(call clock_report,$(TOP),$(corner)))
+	@status=0; \
+	$(foreach corner,$(CLOCK_CORNERS),$(PYTHON) scripts/check_clocks.py --part $(CHECKS_DIR)/clocks/$(PART)_$(corner).txt \
+	  --top $(CHECKS_DIR)/clocks/$(TOP)_$(corner).txt --insertion $(INSERTION_LIMIT) --skew $(SKEW_LIMIT) \
+	  --memory-lead $(MEMORY_LEAD_LIMIT) || status=1;) \
+	exit $$status
 
 # Shift through every chain of each level's stitched netlist
 check-scan:
