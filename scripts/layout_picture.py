@@ -1,7 +1,8 @@
 # Layout picture of a placed or routed level
 #
 # Run with: klayout -zz -rd def=LEVEL.def -rd out=PICTURE.png -rd lefs="CELLS.lef MACROS.lef ..." -r scripts/layout_picture.py
-# Options: -rd width=PIXELS, -rd height=PIXELS, -rd depth=N (hierarchy levels that name a unit, default 1)
+# Options: -rd width=PIXELS (the height follows the layout and its legend), -rd depth=N (hierarchy levels that name a
+# unit, default 1)
 
 import os
 import re
@@ -11,8 +12,11 @@ import tempfile
 import pya
 
 PALETTE = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf,
-           0xbcbd22, 0x7f7f7f, 0x393b79, 0xad494a, 0x637939, 0x843c39, 0x7b4173, 0x3182bd]
+           0xbcbd22, 0x393b79, 0xad494a, 0x637939, 0x843c39, 0x7b4173, 0x3182bd, 0xe6550d]
 MACRO_COLOUR = 0x404040
+OTHER_COLOUR = 0xc0c0c0
+OTHER = "(top)"
+LEGEND_OTHER = "other cells"
 FILLER = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)", re.IGNORECASE)
 
 
@@ -92,7 +96,7 @@ def unit_of(instance, depth):
     if len(parts) <= 1:
         parts = instance.replace("\\", "").split("/")
     if len(parts) <= 1:
-        return "(top)"
+        return OTHER
     return ".".join(parts[:min(depth, len(parts) - 1)])
 
 
@@ -103,7 +107,6 @@ masters = read_masters(option("lefs").split())
 units, die, components = read_def(def_path, masters)
 depth = int(globals().get("depth", "1"))
 picture_width = int(globals().get("width", "600"))
-picture_height = int(globals().get("height", "900"))
 print(f"picture: {len(components)} placed components in {def_path}", flush=True)
 
 # Draw every cell as a box on a layer of its unit, and macros on their own layer
@@ -135,6 +138,24 @@ for name, master, x, y, orient in components:
 if missing:
     fail(f"masters without a LEF: {' '.join(sorted(missing)[:5])}")
 
+# Write the legend below the die in two columns: a swatch on each unit's layer, on the macros' and on the other cells',
+# each beside its name
+text_layer = layout.layer(pya.LayerInfo(2, 0, "legend"))
+die_width = (die[2] - die[0]) / units
+entries = [(unit, unit_layers[unit]) for unit in sorted(unit_layers) if unit != OTHER]
+entries.append(("macros", macro_layer))
+if OTHER in unit_layers:
+    entries.append((LEGEND_OTHER, unit_layers[OTHER]))
+longest = max(len(name) for name, _ in entries)
+label = min(die_width / 26.0, die_width / 2.0 / (1.7 + 0.9 * longest))
+rows = (len(entries) + 1) // 2
+for number, (name, layer) in enumerate(entries):
+    column, row = divmod(number, rows)
+    x = die[0] / units + column * die_width / 2.0
+    y = die[1] / units - (row + 1.5) * label * 1.7
+    top.shapes(layer).insert(pya.DBox(x, y, x + label, y + label))
+    top.shapes(text_layer).insert(pya.DText(name, pya.DTrans(pya.DVector(x + 1.6 * label, y)), label, 2))
+
 # Colour the layers and save the picture
 scratch = tempfile.NamedTemporaryFile(suffix=".oas", delete=False).name
 layout.write(scratch)
@@ -144,11 +165,16 @@ view.max_hier()
 os.unlink(scratch)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("text-color", "#000000")
+view.set_config("text-font", "2")
+view.set_config("default-text-size", str(label))
 
-# Colour each layer by its name: the die as a frame, macros grey, units from the palette
+# Colour each layer by its name: the die as a frame, macros dark grey, other cells light grey, units from the palette;
+# the legend's layer is left blank, so that only its text shows, in the view's text colour
 names = {layout.get_info(index).layer: layout.get_info(index).name for index in layout.layer_indexes()}
 colours = {}
-for number, unit in enumerate(sorted(unit_layers)):
+for number, unit in enumerate(unit for unit in sorted(unit_layers) if unit != OTHER):
     colours[unit] = PALETTE[number % len(PALETTE)]
     print(f"picture: {unit} #{colours[unit]:06x}", flush=True)
 layers = view.begin_layers()
@@ -159,13 +185,19 @@ while not layers.at_end():
         node.fill_color = 0xffffff
         node.frame_color = 0x000000
         node.dither_pattern = 1
+    elif name == "legend":
+        node.fill_color = 0xffffff
+        node.frame_color = 0xffffff
+        node.dither_pattern = 1
     else:
-        colour = MACRO_COLOUR if name == "macros" else colours.get(name, 0x000000)
+        colour = {"macros": MACRO_COLOUR, OTHER: OTHER_COLOUR}.get(name, colours.get(name, 0x000000))
         node.fill_color = colour
         node.frame_color = colour
         node.dither_pattern = 0
     view.set_layer_properties(layers, node)
     layers.next()
 view.zoom_fit()
+extent = top.dbbox()
+picture_height = int(round(picture_width * extent.height() / extent.width()))
 view.save_image(out, picture_width, picture_height)
 print(f"picture: wrote {out}", flush=True)

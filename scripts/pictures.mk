@@ -8,17 +8,17 @@ PICTURE_LEFS_$(TOP) := $(CELL_LEFS) $(CURDIR)/views/ilkn_phy.lef $(PART_DIR)/vie
 
 .PHONY: pictures picture-part picture-top
 
-# Draw one level's cells coloured by unit: $(1) level, $(2) width, $(3) height
+# Draw one level's cells coloured by unit, with a legend below: $(1) level, $(2) width in pixels
 define draw_picture
 mkdir -p $(PICTURE_DIR)
 klayout -zz -rd def=$(PICTURE_DEF_$(1)) -rd out=$(PICTURE_DIR)/$(1).png -rd lefs="$(PICTURE_LEFS_$(1))" \
-  -rd width=$(2) -rd height=$(3) -r scripts/layout_picture.py
+  -rd width=$(2) -r scripts/layout_picture.py
 endef
 
 picture-part:
-	$(call draw_picture,$(PART),300,480)
+	$(call draw_picture,$(PART),300)
 
 picture-top:
-	$(call draw_picture,$(TOP),380,600)
+	$(call draw_picture,$(TOP),380)
 
 pictures: picture-part picture-top
