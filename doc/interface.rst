@@ -185,7 +185,7 @@ RX rules
      - Its burst is discarded too.
    * - More spine words in a cycle than the deframer's 8-word queue can take
      - The words that do not fit are dropped, the last word taken carries ``abort``, and data is discarded until a good burst control word with SOP. The group is counted in ``RX_OVERRUNS``.
-   * - A group while the core is in reset, or within 8 cycles after ``core_rst_n`` rises
+   * - A group while the core is in reset, or up to 8 cycles after ``core_rst_n`` rises
      - Discarded, with every burst partly received before the reset. The deframer leaves reset with its CRC24 at the initial value and its calendar position at slot 0, and it discards until a good burst control word with SOP.
 
 After reset the far end's state of every channel is XOFF until its slot arrives in a good control word.

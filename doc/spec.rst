@@ -117,7 +117,7 @@ A reset of one domain alone leaves the other domain running.
      - None. Packets, counters, flow-control state and cipher handles are lost. Handles read 0 until they are written again.
      - Everything in the core domain, including handles and traffic.
    * - After the reset
-     - A burst that was partly received is lost. The deframer restarts its CRC24 from the initial value and its calendar position at slot 0, and it discards data until a good burst control word with SOP. The far end's XOFF state starts as all XOFF until each calendar slot arrives. Admission starts with every channel in XOFF and inside its XOFF grace period, so the first grant waits until that period has ended. Core registers answer SLVERR until the slave's view of the reset has fallen (see the interface document for the first access).
+     - A burst that was partly received is lost. The deframer restarts its CRC24 from the initial value and its calendar position at slot 0, and it discards data until a good burst control word with SOP. A packet that the far end opened before the reset and continues after that control word reaches its partition as a burst that continues no packet, and ``IN_MALFORMED`` counts it once. The far end's XOFF state starts as all XOFF until each calendar slot arrives. Admission starts with every channel in XOFF and inside its XOFF grace period, so the first grant waits until that period has ended. Core registers answer SLVERR until the slave's view of the reset has fallen (see the interface document for the first access).
      - The slave accepts a new access once its synchronized reset has fallen and the handshake from before the reset has returned to idle.
 
 Data flow
@@ -144,6 +144,7 @@ Deframer
 ``rx_deframer`` classifies each 64-bit word by its sync header (01 data, 10 control), checks CRC24 on every control word, decodes burst and idle control words and the calendar, and compacts each burst's data words into 256-bit spine words with a shifter.
 CRC24 is computed over up to four words per cycle with control words in any slot.
 A burst's last spine word is held until the control word that closes it has been checked, so that it carries the result.
+When that control word fails, the held word is discarded with the rest of the burst, so an abort drops only packets whose first spine word has already left, and a packet that the held word would have opened is not opened at all.
 The word and control-word formats are those of the Interlaken Protocol Definition, Revision 1.2, section 5.3.2, and the interface document gives the fields and the CRC24 rule.
 
 A control word that fails CRC24 cannot be trusted for the channel, SOP or calendar bits of the burst it opens.
@@ -703,11 +704,18 @@ A partition's 13,917 flops make chains of 1,739 or 1,740 flops.
 The top's 16,377 ``core_clk`` flops make seven chains of 2,339 or 2,340, which take about 23 us to load at 100 MHz, and its 104 ``axi_clk`` flops the eighth (``make check-scan`` on the routed netlists of commit ``1fad2e9``).
 A shift simulation passes a pattern through every chain.
 
+Each level also carries spare cells for metal-only ECOs, which a stage of the flow adds between detailed placement and the clock tree (``make spares-part``, ``make spares-top``).
+It puts 88 groups in a partition and 96 at the top, about 1% of the synthesized cells, each group an inverter, a NAND2, a NOR2, a buffer and a scan flop with a tie-high and a tie-low cell.
+The groups stand beside logic cells taken at equal steps along a serpentine through bands of rows, so that they follow the density of the logic, and they are legalized with every other cell locked, which leaves the logic's placement as it was.
+The tree stage hangs each spare flop on the leaf of the nearest functional flop once the tree is built.
+No chain holds a spare flop, and the shift simulation accepts a scan flop outside the chains only under the spare prefix ``eco_spare_``.
+The spares' masters and names are listed in Wrangell-ILKN Integration Notes, section Spare cells.
+
 Floorplan
 =========
 
-The die is a rectangle with a vertical spine in its middle for the top's logic.
-The PHY fills the bottom-left corner, the partitions stand in two mirrored pairs on either side of the spine, and the AXI4-Lite and scan ports enter at the top edge.
+The die is a rectangle with a vertical spine in its middle, which carries the top's wires between the band along the bottom edge and the partitions.
+The PHY fills the bottom-left corner and the top's logic the band to its right, the partitions stand in two mirrored pairs on either side of the spine, and the AXI4-Lite and scan ports enter at the top edge.
 
 Outline
 -------
@@ -747,9 +755,102 @@ PHY band
 --------
 
 The PHY (150 x 100 um) sits in the bottom-left corner with a 5 um keep-out.
-It blocks M1 to M7, and its data and clock pins face right, toward the framers.
-To its right, across the bottom of the die, sit RX capture, the deframer, the merge, the framer and flow control, so that the XOFF path stays local.
-The RX capture and TX flops are placed at the PHY's pins.
+It blocks M1 to M7, and its data and clock pins face right, toward the band of the top's logic.
+
+The band runs from the keep-out to the die's right edge and from the bottom edge to the lower partition row, 229 x 105 um, and it holds the top's units along the data flow.
+RX capture and the TX flops stand in an 11 um strip along the PHY's pins, beyond its keep-out, so that both capture flops of a bit and the flop that drives each TX pin lie within 16 um of their pins.
+The merge takes the band's upper half, below the spine, where all four egress ports come down.
+Below it the deframer, flow control and framer stand side by side in the order of the XOFF path, from the calendar's decode through the XOFF table and the merge's check to the framer, so that the path stays in the band.
+A register stage of the spine stands at its foot and one at each row's ingress pins (Spine), and the core registers and the register slave stand under the top edge, where AXI enters.
+Each reset synchronizer stands beside its reset port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 14 14 12
+
+   * - Region
+     - Registers (instance names)
+     - x (um)
+     - y (um)
+     - Cells
+     - Share of the area
+   * - PHY pins
+     - ``u_rx_capture``, and those that drive the PHY's TX pins
+     - 155.0 to 166.0
+     - 5.8 to 90.2
+     - 795
+     - 31%
+   * - Core reset
+     - ``u_reset_ctrl.u_core_sync``
+     - 155.0 to 166.0
+     - 1.0 to 4.8
+     - 2
+     - 2%
+   * - Merge
+     - ``u_tx_merge``
+     - 168.0 to 381.9
+     - 52.0 to 103.0
+     - 16,118
+     - 39%
+   * - Deframer
+     - ``u_rx_deframer``
+     - 168.0 to 282.0
+     - 2.0 to 50.0
+     - 17,290
+     - 52%
+   * - Flow control
+     - ``u_flow_ctrl``
+     - 284.0 to 306.0
+     - 2.0 to 50.0
+     - 2,309
+     - 36%
+   * - Framer
+     - ``u_tx_framer``
+     - 308.0 to 381.9
+     - 2.0 to 50.0
+     - 7,095
+     - 32%
+   * - Spine, foot
+     - ``u_rx_spine`` first stage
+     - 166.0 to 218.0
+     - 105.0 to 114.0
+     - 276
+     - 21%
+   * - Spine, lower row
+     - ``u_rx_spine`` lower row's stage
+     - 180.0 to 204.0
+     - 258.1 to 340.8
+     - 276
+     - 5%
+   * - Spine, upper row
+     - ``u_rx_spine`` upper row's stage
+     - 180.0 to 204.0
+     - 354.4 to 437.1
+     - 274
+     - 5%
+   * - Core registers
+     - ``u_core_regs``
+     - 166.0 to 218.0
+     - 560.2 to 590.2
+     - 1,777
+     - 18%
+   * - Register slave
+     - ``u_axi_regs``, the resets' synchronizers into ``axi_clk``
+     - 166.0 to 218.0
+     - 592.2 to 608.2
+     - 365
+     - 7%
+
+The floorplan script derives the regions from the plan (the PHY's pins, the spine's edges and the partitions' ingress pins), and the top's global placement puts each unit in its own.
+Registers join a region by their instance name, which the RTL keeps for each unit, and the TX flops by the PHY pins that they drive.
+Logic joins the region of the one unit whose registers it feeds, or, where it also feeds pins, register stages or other units, that of the one unit that feeds it, so that the read side of the deframer's queue stays with the deframer and not with the spine stage that it feeds.
+The cells column counts the cells in each region at global placement, with their share of its area, in the run recorded in Top floorplan by region.
+The regions steer global placement only and are dropped before legalization, because the legalizer keeps every other cell out of a region and the buffers of the repairs and the clock tree join none.
+Global placement also holds the density to 40% within 12 um of the lower partitions' inner corners at the spine's foot, where their egress turns down into the band, because detailed routing once left 41 violations at the right-hand corner.
+The last reset stage, which drives the partitions' ``rst_n`` pins, has no region, and it stands in the spine between the rows.
+
+The merge and the framer need less room than their regions give, so the band's right end holds no logic, above y = 50 um from x = 320 um and below it from x = 350 um to the die's edge, about 4,800 um2.
+Filler placement fills its rows with decap cells (13,421 in the routed top), under the top's M8 and M9 mesh and its bumps, and the end keeps room for logic that a later change brings to the merge or the framer.
 
 Spine
 -----
@@ -761,6 +862,9 @@ M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64 vertical tracks per um, 32 at half us
 Configuration (about 190 signals) and scan (65) come down from the top edge, where their ports enter, so they never cross this cut.
 With them it would carry about 1,820 signals in the plan's first count and about 1,950 now, more than the 60 um hold.
 The partitions block M1 to M6 and M8 carries power, so the spine is the only way down.
+
+With the top's logic in the band, the spine holds only the register stages at the rows, the core registers and the register slave under the top edge, the last reset stage and the buffers of its long wires.
+In the run recorded in Top floorplan by region, 1,969 nets cross the cut at global route, 54% of the 3,669 tracks that the grid leaves free (918 on M3, 609 on M5 and 442 on M7).
 
 Partitions
 ----------
@@ -886,9 +990,41 @@ Clock
 -----
 
 The clock trunk runs from ``clk_out`` on the PHY's right edge along the bottom band and up the spine, with a tap at each partition's clock pin.
-The top's own registers hang on a root of their own at the foot of the spine, because 69% of them sit below its middle (median height 288 um), and a root at the middle clocked them about 40 ps later and pushed insertion over its limit.
+The top's own registers hang on a root of their own at the foot of the spine, because 92% of them stand in the bottom band (PHY band), and a root at the middle of the spine clocked them later and pushed insertion over its limit.
+The tree's inner nets, between its buffers, are routed on M6 and M7 like the trunk, because on the lower layers the router's detours in the crowded band made the band's registers about 70 ps later than the placement estimate on which the tree is balanced against the partitions.
 The partitions are identical, so the top balances the four pins and its own flops against one partition's latency.
 Insertion from ``clk_out`` is limited to 600 ps, and skew to 100 ps across both levels.
-The built trees of commit ``30b65d2`` reach the partitions' clock pins at 227 ps, and a partition's latest register 338.9 ps behind its clock pin, so that register sits 566.1 ps from ``clk_out`` and the registers of both levels spread over 60.2 ps (``make check-clocks``, slow corner, placement parasitics).
-Each SRAM clock pin is hung about 50 ps ahead of the registers that launch into its inputs at the fast corner, and delay buffers beside the pin take up what the tree's nets leave, so that the leads at the slow corner are 54.5 to 97.7 ps.
+The figures below are measured on the routed layouts with the router's extraction, the partition's final database and the top's, which reads the partition's timing view of the corner (``make check-clocks``, in the run recorded in Top floorplan by region).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+     - Limit
+   * - Partitions' clock pins from ``clk_out``
+     - 206.2 to 207.0 ps
+     - 147.2 to 147.7 ps
+     -
+   * - A partition's latest register behind its clock pin
+     - 318.8 ps
+     - 194.2 ps
+     -
+   * - Insertion from ``clk_out``, latest register or macro of both levels
+     - 525.8 ps
+     - 341.9 ps
+     - 600 ps
+   * - Skew over the registers of both levels
+     - 55.9 ps
+     - 65.9 ps
+     - 100 ps
+   * - Lead of the SRAM clock pins over their launching registers
+     - 48.6 to 100.9 ps
+     - 31.0 to 61.0 ps
+     - 0 to 100 ps
+
+Each SRAM clock pin is hung about 50 ps ahead of the registers that launch into its inputs at the fast corner, and delay buffers beside the pin take up what the tree's nets leave.
+On placement parasitics the leads at the slow corner were 54.5 to 97.7 ps, and on the routed partition one of them, the reassembly buffer's bank 0 high macro, leads by 100.9 ps, over the check's limit (Wrangell-ILKN Checks, section Clock insertion and skew).
 Each partition drives its ``clink_clk`` pin from its own tree at the insertion of its cipher link flops.
