@@ -77,7 +77,8 @@
       "+test=admission",
       "+test=replay",
       "+test=starve",
-      "+test=handle_race"
+      "+test=handle_race",
+      "+test=one_partition"
     ]
   },
   "spec": "doc/spec.rst",

@@ -43,10 +43,14 @@ The far end's transmitter builds the RX word stream one 64-bit word at a time, s
 It sends bursts of at most 256 bytes (a multiple of 32 bytes unless the burst ends its packet), either whole packets or bursts of several open packets in turn.
 It keeps the DUT's TX calendar and starts no new packet on a channel whose XOFF left our TX pins 64 cycles or more before, which is the latest that the specification allows.
 A run can force a control word with Reset Calendar into the next word group, cutting the current burst at a 32-byte boundary, to deliver an XOFF or XON at a chosen cycle.
+A run can also keep the far end from ending packets, so that its open packets stay open, or start the bursts that end packets a given number of cycles apart.
+While RX is idle, every word is a control word, and a Reset Calendar placed a few words earlier brings any channel's XOFF into a chosen word slot of a chosen group.
 
 The far end's receiver parses every TX group.
 It checks the CRC24 of every control word, bursts of exactly 256 bytes except the last of a packet, SOP and EOP order per channel, the calendar order with Reset Calendar on slot 0, and during a core reset the reset idle word ``0x8000_0000_00D6_3DBA`` in every slot.
-It measures the XOFF latency from the RX group that carries an XOFF to every later TX data word of that channel, and fails a word that comes more than 20 cycles later.
+It checks BurstShort on every TX word: at least four slots, data words or idle control words, must lie between two burst control words (Wrangell-ILKN Specification, section Framer).
+It measures every XOFF from the RX group that carries it at the PHY pins to each later TX word of that channel at the PHY pins, its data words and the control word that closes its burst, and fails a word that comes more than 20 cycles later (section Flow control).
+``FIGURE xoff_cycles`` is the worst of these over all XOFFs of a run.
 The CRC24 is checked against the interface's two values (``123456789`` and the idle word) at the start of every run.
 
 Cipher clusters and data
@@ -56,8 +60,13 @@ A cluster takes requests with random ``ready`` (90% by default, sometimes low fo
 Both directions keep the links' ready latency of two cycles (Wrangell-ILKN Interface, section Cipher link protocol).
 Its output is a known transform of the request: every payload byte XOR a key byte of the handle and the byte's position, followed by 0 to 64 trailer bytes made from the handle, the length and a checksum.
 A run can hold ``req_ready`` at 0 on every link for a stretch, so that completed packets wait in reassembly.
+A run can also pace a link, so that the request side always keeps part of a packet handed on.
+The cluster then takes the last 16 words of a request only while another completed packet of the partition waits, and starts a packet of at most 18 words only with another waiting behind it, because the request side reads a few words ahead of the link.
+It takes a packet that has waited 800 cycles since its EOP anyway, to keep within ``REQUEST_CYCLES``.
+Some runs set the latency: the last phase of ``xoff`` returns its first packets 1,500 to 2,000 cycles after their requests, the last phase of ``two_xoff`` returns at 128 cycles and ``xon_wait`` at 8.
 In ``faults`` it also breaks the link's rules on purpose: every 23rd return is longer than its request plus 64 bytes, every 31st changes its tag to 63 after the first word, and before every 37th return it sends a return of 1 to 80 bytes for tag 63, which no request can have.
 The expansion is a function of handle and length, or fixed for a run (32 bytes in ``workload``).
+In ``short_return`` a return keeps the request's whole 256-byte bursts and ends with 1 to 32 bytes, so it can be shorter than its request, as the link allows.
 A packet carries its id, channel and length in its first 8 bytes, so a request or TX packet that matches nothing can be named.
 
 The cluster takes every request word shown and fails one shown although ``req_ready`` was 0 two cycles earlier. It drives a return word only where ``rsp_ready`` two cycles earlier permits one. It checks that tag and handle stay constant within a packet, that a tag is not reused while it has work in flight, and that the request equals the far end's packet, reached the right partition and carries an allowed handle.
@@ -71,15 +80,24 @@ Each channel has a queue of its packets in SOP order.
 A TX packet must match the oldest packet of its channel that is not allowed to be dropped, or a later one if every packet before it is marked as dropped.
 A packet is marked "must drop" where the specification says so (for example an abort), and "may drop" where the outcome is free (for example a packet in flight at a core reset).
 A packet may use either of two handles only when a handle write of its channel was in progress within 16 cycles of its SOP at the RX pins, and every packet whose SOP follows the write's ``bvalid`` must use the new handle.
-The drain at the end of a run waits until every packet that must arrive has arrived and every partition's ``STATUS`` reads idle, or until nothing has been delivered for 3,000 cycles.
+The drain at the end of a run waits until every packet that must arrive has arrived and every partition's ``STATUS`` reads idle, or until nothing has been delivered for 3,000 cycles, counted from the start of the drain at the earliest.
 Then the far end has nothing left to send, and the counters below must agree.
 
-Two flow-control rules are checked on the TX calendar in every run.
+Three flow-control rules are checked on the TX calendar in every run.
 A channel must not hold XON for more than 472 cycles at our TX pins without the far end opening or closing a packet on it (``XON_IDLE_CYCLES`` at its latest, 320 cycles, plus 4 cycles to the top, one calendar round of 133 cycles, the framer's 5 cycles and 10 for the RX side).
 The XOFF latency of every channel is measured as described under Far end.
 A channel with an open packet must not be put in XOFF unless it may have been at its pending cap when the partition decided.
 The bench judges this only for a packet that was open in the partition over the whole window in which that decision fell (from the last calendar slot that showed the channel XON, less 30 cycles, to the slot that shows the XOFF), that no abort or drop can touch, and that is younger than 270 cycles.
 From the first core reset on, ``tx_valid`` must be 1 in every cycle, because the framer sends idle control words when it has no data.
+
+The bounds on the wait for XON (Wrangell-ILKN Specification, section Admission) are checked per partition, where a grant is a channel's change from XOFF to XON on our TX calendar.
+A channel waits while it is in XOFF there, has no packet open at the far end and has fewer than 4 packets between EOP and TX.
+While a channel of the partition waits throughout, two consecutive grants must come within 8,233 cycles, and a waiting channel must be granted within 518,542 cycles.
+A bound is judged only where the specification's conditions held over the interval and the 8,100 cycles before it.
+These are no core reset, no channel of the partition in XOFF at the far end, every packet of the partition closed by the far end within 512 cycles of its SOP, and every packet closed and not dropped requested within 1,024 cycles of its EOP.
+A grant gap is also skipped when a channel of the partition may have been at its pending cap, because such a grant can end before its calendar slot.
+A late request shows only 1,024 cycles after its EOP, so a gap past its bound is decided that much later.
+Every run notes the number of gaps judged in each partition and the longest.
 
 Counters checked at the end of every run, over the events since the last core reset:
 
@@ -106,17 +124,35 @@ Counters checked at the end of every run, over the events since the last core re
    * - ``OUT_BURSTS``
      - Bursts of the partition's channels seen on TX
    * - ``IN_LONG_DROPS``
-     - Packets longer than 2,048 bytes sent to the partition
+     - Packets longer than 2,048 bytes sent to the partition, less up to ``IN_SPACE_DROPS``
    * - ``IN_ERROR_DROPS``
-     - Packets of the partition's channels that the far end closed with a failed burst, outside a core reset
-   * - ``IN_MALFORMED``
-     - 0, except in ``faults`` and ``reset_core``
-   * - ``IN_ABORT_DROPS``
-     - 0 in a run without an abort. Otherwise at least the packets surely open in the partition at the aborts and at most the packets of its channels open at the far end then, and not checked in ``short``. A packet counts as surely open when its first spine word left the deframer 20 cycles or more before the abort and the failing word does not close its burst.
+     - Packets of the partition's channels that the far end closed with a failed burst, outside a core reset, less up to ``IN_SPACE_DROPS``
+   * - ``IN_SPACE_DROPS``
+     - 0, except in a partition where a channel may have taken more chunks after its XOFF than admission keeps for it
+   * - ``IN_MALFORMED``, ``IN_ABORT_DROPS``
+     - The counts of the RX reference (below), each less up to ``IN_SPACE_DROPS``. ``IN_ABORT_DROPS`` is not judged in ``short``, whose overruns the reference does not follow.
    * - Partition ``STATUS``
      - ``0x0000_4040`` after the drain, so no chunk or tag is lost
    * - Partition ``CONFIG``
      - ``part_id`` equal to the partition, ``IN_FLIGHT`` from 16 to 48
+
+A packet dropped for space is counted only there, although it may also have grown too long or ended in a failed burst later, so those two counts may fall short by as many packets.
+
+RX reference
+------------
+
+The RX reference predicts ``IN_ABORT_DROPS`` and ``IN_MALFORMED`` of every partition from the RX words that the far end sends.
+It reads each word as the deframer does (Wrangell-ILKN Specification, section Deframer, and Wrangell-ILKN Interface, section RX rules): its own CRC24 over the words, the failed words that abort unless the deframer is already discarding, the discard up to a good burst control word with SOP, and the cut of each passed burst into spine words.
+A spine word leaves at the fifth, ninth and later data words of a burst, and the last one with the control word that closes the burst, which it discards when that word fails.
+The reference applies the partition's rules to each spine word (Wrangell-ILKN Interface, section Spine protocol), so it knows per channel whether a packet is open or discarded, and it counts a drop for every packet open at an abort, and a malformed packet for every replaced packet, partial word and burst that continues no packet.
+The spine, the partitions' pin registers and the context pipeline keep the order of words and aborts, so these counts do not depend on timing.
+
+Two cases remain that the reference cannot decide.
+After a core reset the deframer takes its first word group within 8 cycles of ``core_rst_n`` rising, and a group that it skips can hold the burst control word that ends its discard.
+Nine copies of the reference therefore start in the nine cycles after the rise, and the counters of all partitions must match one copy.
+A run prints every copy's counts when they differ.
+In ``reset_core`` with seeds 1 to 3 they differed in one seed on each RTL of the Results, and the counters matched the copy that starts in the first or second cycle after the rise, where the synchronizer lets the deframer start.
+A drop for space, which the reference does not model, leaves a packet that the reference still holds open, so either count may then be lower by up to ``IN_SPACE_DROPS``.
 
 Runs
 ====
@@ -134,7 +170,7 @@ Runs
      - DR-8
      - ``rx_gbps``, ``tx_gbps``
    * - ``xoff``
-     - Channels 0 to 15 of partition 0 carry 2,000-byte packets and channels 16 to 63 576-byte packets. Eighteen XOFF pulses of 30 to 40 cycles are sent at phases 0 to 8 cycles after a TX burst of one of channels 0 to 15 starts, each to the channel of that burst and followed by XON. Then partition 0 runs at 12 of 32 word groups, and a channel that admission has in XON is held in XOFF for 3,000 cycles with six 1,500-byte packets queued. The other channels' TX payload in the second 1,500 cycles of the hold must reach 80% of that in 1,500 cycles before it, and the merge must discard nothing in those 1,500 cycles. Last, every channel of partitions 0 and 1 is held in XOFF with one 600-byte packet offered on each, while partitions 2 and 3 stay in XON, until both partitions' ``STATUS`` shows all 16 tags in use, so that every tag holds the oldest packet of its channel. From 300 cycles after the XOFF to 300 cycles after the last tag is taken, the merge must discard nothing. Then the odd and after them the even calendar blocks of both partitions are released and fed for 1,000 cycles each while the other half stays in XOFF, with no discard allowed. Partitions 2 and 3 then go through the same phase.
+     - Channels 0 to 15 of partition 0 carry 2,000-byte packets and channels 16 to 63 576-byte packets. Eighteen XOFF pulses of 30 to 40 cycles are sent at phases 0 to 8 cycles after a TX burst of one of channels 0 to 15 starts, each to the channel of that burst and followed by XON. Then partition 0 runs at 12 of 32 word groups, and a channel that admission has in XON is held in XOFF for 3,000 cycles with six 1,500-byte packets queued. The other channels' TX payload in the second 1,500 cycles of the hold must reach 80% of that in 1,500 cycles before it, and the merge must discard nothing in those 1,500 cycles. Last, every channel of partitions 0 and 1 is offered one 600-byte packet, returned late, until each partition has six requests, and then, with the request side held, one 1,500-byte packet, until the completed packets waiting in each partition would reserve 36 pending chunks. All 128 channels then go to XOFF while the far end sends nothing on them and partitions 2 and 3 stay in XON. The tags and pending chunks that each partition holds 100 cycles later, read from ``STATUS``, were taken before the XOFF, and the request side is released. The waiting packets are committed in XOFF, so for 1,000 cycles ``STATUS`` must show at most 12 tags and 27 pending chunks more (the shared pool), and from 300 cycles after the XOFF to the end of that window, while the held returns arrive, the merge must discard nothing. Then the odd and after them the even calendar blocks of both partitions are released and fed for 1,000 cycles each while the other half stays in XOFF, with no discard allowed. Partitions 2 and 3 then go through the same phase.
      - DR-9, DR-3, DR-4
      - ``xoff_cycles``
    * - ``faults``
@@ -142,11 +178,11 @@ Runs
      - DR-6
      - ``xoff_cycles``
    * - ``reset_core``
-     - Channel 1 is held in XOFF at our TX with eight 576-byte packets queued, so that it is at its pending cap when a long core reset comes in mid-request on link 0 with a handle write in flight. The reset is held while ID, STATUS (bit 0 set), a handle read and a handle write are checked, and an access follows in the first cycle after it. Channel 1's remaining packets must arrive after the reset. Then a reset of exactly 8 ns in mid-return on link 1, with a STATUS read in the first cycle after it. Traffic runs before, during and after each reset, and handles read 0 after the first reset until written.
+     - Channel 1 is held in XOFF at our TX with eight 576-byte packets queued, so that it is at its pending cap when a long core reset comes in mid-request on link 0 with a handle write in flight. The reset is held while ID, STATUS (bit 0 set), a handle read and a handle write are checked, and an access follows in the first cycle after it. Channel 1's remaining packets must arrive after the reset. Then a reset of exactly 8 ns in mid-return on link 1, with a STATUS read in the first cycle after it. Traffic runs before, during and after each reset, and handles read 0 after the first reset until written. Packets that the far end opened before the second reset and continues after it count in ``IN_MALFORMED``, which the RX reference predicts.
      - DR-5, DR-11
      -
    * - ``reset_axi``
-     - Two AXI resets (exactly 8 ns, and 40 ns) with a handle write in flight while traffic flows. The slave's outputs must be low from the fifth axi cycle of a reset, ID must answer in the first cycle after it, and handles and traffic are kept. Then address decode, read-only and unmapped writes, handle writes with strobes 0001, 0010 and 1100 on every partition, and a read in the cycle of a write to the same handle. Last, eight resets of 8 ns, 3 to 10 axi cycles into a handle write, while partition 1 alone takes 1,500-byte packets at the full PHY rate, each followed in its first cycle by a read of that handle, which must answer OKAY with the old or the new value.
+     - Two AXI resets (exactly 8 ns, and 40 ns) with a handle write in flight while traffic flows. The slave's outputs must be low from the fifth axi cycle of a reset, ID must answer in the first cycle after it, and handles and traffic are kept. Then address decode, read-only and unmapped writes, handle writes with strobes 0001, 0010 and 1100 on every partition, and a read in the cycle of a write to the same handle. Then eight resets of 8 ns, 3 to 10 axi cycles into a handle write to channel 97, while partition 1 alone takes 1,500-byte packets at the full PHY rate, each followed in its first cycle by a read of that handle, which must answer OKAY with the old or the new value. Last, 88-byte packets on one channel of partition 1 at the full PHY rate give the partition a spine word in every cycle, so that a handle write to another of its channels cannot finish there. An AXI reset of 8 ns starts 4 axi cycles after the write was taken, when the core side already holds it, and a read of that handle follows in the first cycle after the reset. The slave must keep the read from the core side until the write has finished, so the read answers OKAY with the old or the new value, and a read after the stream must give the same value.
      - DR-11
      -
    * - ``interleave``
@@ -158,11 +194,11 @@ Runs
      - DR-8, DR-10
      -
    * - ``admission``
-     - 2,048-byte packets opened on all 64 channels of partition 3 at once, one 256-byte burst per channel in turn, 96 packets in all. Every packet must arrive. Then partition 0's cluster holds ``req_ready`` at 0 while 256-byte packets fill the partition, after which every channel of partition 0 gets one packet over 2,048 bytes, which must be dropped and counted, and ``STATUS`` must show every chunk free after the drain.
+     - 2,048-byte packets opened on all 64 channels of partition 3 at once, one 256-byte burst per channel in turn, 96 packets in all. Every packet must arrive. Then partition 0's cluster holds ``req_ready`` at 0 while 256-byte packets fill the partition, after which every channel of partition 0 gets one packet over 2,048 bytes, which must be dropped and counted, and ``STATUS`` must show every chunk free after the drain. Last, chunk 37 of partition 2's pending buffer is held in use while walks end on it (see below).
      - R2-1
      -
    * - ``replay``
-     - Packets of 300 to 1,000 bytes (one to four bursts with the expansion) on channels 0 to 15, among light traffic on the 240 other channels. Sixteen XOFF pulses of 1 to 8 cycles, each starting 0 to 4 cycles after a TX burst of one of channels 0 to 15 starts, to that burst's channel. Order and data are checked, and ``TX_RETRIES`` must be above 0.
+     - Packets of 300 to 1,000 bytes (one to four bursts with the expansion) on channels 0 to 15, among light traffic on the 240 other channels. Sixteen XOFF pulses of 1 to 8 cycles, each starting 0 to 4 cycles after a TX burst of one of channels 0 to 15 starts, to that burst's channel. Order and data are checked, and ``TX_RETRIES`` must be above 0. Then the calendar slot of every block is brought into each of the four word slots of an RX group in turn, with every channel in XON, and one 32-byte packet on each of the 256 channels must leave within 3,000 cycles in each position (see below).
      - R2-2
      - ``xoff_cycles``
    * - ``starve``
@@ -170,75 +206,202 @@ Runs
      - R2-3
      -
    * - ``handle_race``
-     - 24 handle writes, each to a channel of partition 1 on which the far end has a packet open, while 64 to 288-byte packets are offered on every channel of the partition. Each is read back, and every handle of the partition is read at the end.
+     - 24 handle writes, each to a channel of partition 1 on which the far end has a packet open, while 64 to 288-byte packets are offered on every channel of the partition at 25 of 32 word groups. Each is read back, and every handle of the partition is read at the end. At the full PHY rate a packet of 4k + 1 or 4k + 2 data words needs more spine words than a quarter of its slots (Wrangell-ILKN Specification, section Throughput), and a run of them overran the deframer's queue with seeds 2 and 3.
      - R2-4
      -
+   * - ``one_partition``
+     - The 7:4:1 mix of ``workload`` on the 64 channels of partition 3 alone, a word group in every cycle, up to 4 packets open at the far end and three queued on every channel, returns 32 bytes longer. RX is measured over 2,000 cycles after a 1,000-cycle start. TX is measured in the cycles of the same window in which at least 1 KB of returned payload waits for TX, a quarter of the workload's 4 KB, because the partition's 16 tags hold only about 6 KB of the mix. The run fails with fewer than 2,000 such cycles or with either figure below 200 Gb/s.
+     - W-4
+     - ``rx_one_partition_gbps``, ``tx_one_partition_gbps``
+   * - ``short_return``
+     - Packets of 8 to 40 bytes over all channels at 16 of 32 word groups, returned as 1 to 32 bytes, then packets of 256 to 300 bytes returned as 257 to 288 bytes, so that the last burst of every return has 1 to 32 bytes and those of 1 to 24 bytes must be padded to BurstShort. Every packet must arrive.
+     - W-5
+     -
+   * - ``xoff_worst``
+     - 2,048-byte packets on all 256 channels at the full PHY rate, returned 32 bytes longer, so that TX is the limit and every partition keeps 256-byte bursts waiting at the merge. In each of 30 trials the bench takes a TX burst of any channel with at least one more full burst of its packet to come, pauses RX for 14 cycles and sends the channel's XOFF in word slot 3 of the RX group 15 to 34 cycles after that burst opened on TX. Each trial prints the XOFF's latency to the channel's last TX word, and whether the channel's next burst still left and in which word slot it opened.
+     - DR-9, W-4, W-5
+     - ``xoff_worst_cycles``, ``xoff_cycles``
+   * - ``xon_wait``
+     - Partition 2 idles for 8,100 cycles, so that the grant bound applies. Its link is then paced, and a 512-byte packet that the request side keeps leaves room for three XON channels but not a fourth. The first three channels granted after it keep three 768-byte packets queued each at 26 of 32 word groups, with their packets ending at least 64 cycles apart, and none ending while an XOFF of the partition may not yet be effective (see below). A 576-byte packet waits on the first channel in XOFF after the third grant, where the grant pointer stands while the three hold the room. The run goes on until that packet has arrived and a grant gap of the partition has been judged, or for 9,800 cycles, long enough for the grant check to decide a gap past its bound. It fails if a busy channel loses XON within 800 cycles of the third grant, before any lease could act.
+     - W-2
+     -
+   * - ``two_xoff``
+     - 576-byte packets on partition 1 at 12 of 32 word groups give the other channels' TX over 1,000 cycles. The other partitions then fill TX with 2,048-byte packets, which stretches our calendar round, and two channels of partition 1, each taken at a fresh XON grant, are held in XOFF at the far end in turn, with six 2,048-byte packets each and RX to themselves, until each has 4 of them in flight or its count has stood for 400 cycles. With the 576-byte load back for 1,400 cycles and the hold kept 1,024 cycles longer, every other channel must keep its own place (Wrangell-ILKN Specification, section Cipher requests): a packet whose channel has no packet between request and TX must be requested within 1,024 cycles (``REQUEST_CYCLES``) of its EOP or of its channel's last delivery, whichever is later. The other channels' TX over the last 1,000 cycles of the load must not be zero, and it is printed beside the first but not judged against it, because the held channels may leave every other channel only its own place. The held channels are then released, their packets that never started are withdrawn, and every other packet must arrive. Last, channel 70 alone keeps three 2,048-byte packets queued while the far end holds the other 63 channels of partition 1 in XOFF, so that admission holds them back and the channel loses XON only at its pending cap, with returns at the cluster's longest latency of 128 cycles. Over 3,000 cycles after a 1,000-cycle start, whenever a delivery finds the channel with 4 tags in use (``STATUS``) and a completed packet waiting, ``STATUS`` must show 4 tags again before the next delivery, because the next packet takes the place of the one acked. The channel's TX rate over the window is printed.
+     - W-3, C-9
+     - ``one_channel_gbps``
+
+The end of ``admission`` loads chunk 37 of an idle partition's pending buffer while walks end on it.
+The allocator takes the lowest free chunk of each parity in turn, so four 2,048-byte packets whose 2,112-byte returns are held in XOFF take chunks 0 to 35 of the pending buffer of partition 2, which no other traffic of the run touches.
+A packet with a return of two chunks then takes 36 and 37 and links 36 to 37, and every later return of one chunk in 36 ends its walk on that link.
+A fifth return, held in XOFF, takes chunk 37, and two more returns of one chunk each follow, the second of which must not be given chunk 37 again.
+The held returns must arrive intact after the release.
+Each long packet is held only once its request has been seen, so that it takes its channel's own place rather than the shared pool (Wrangell-ILKN Specification, section Cipher requests).
+The order of the allocator is not part of the specification, so a change to it leaves this case passing without reaching chunk 37.
+
+The end of ``replay`` checks that each lane of the calendar reaches every channel of its block (Wrangell-ILKN Specification, sections Deframer and Flow control).
+While every burst has four data words, each control word advances the calendar slot by one and its word slot by one, so every slot stays in the same word slot of the group, and an 8-byte packet moves every slot on by one word slot.
+In each of the four positions the far end sends one 32-byte packet on each of the 256 channels, whatever our calendar shows, because admission grants only a few channels at a time, and each packet takes one chunk of a reassembly buffer of 64.
 
 Channels 0 to 15 serve as the targets of ``xoff`` and ``replay``, because the far end can send their calendar slot at once with Reset Calendar, and any of them will do.
 The targets are taken from whichever channels admission has in XON, because admission turns through the 64 channels of a partition in about 8,000 cycles, and a run that waits for one channel's turn spends most of its time idle.
 
+``xoff_worst`` builds the worst case of the XOFF table (Wrangell-ILKN Specification, section Flow control) from port timing.
+A 2,080-byte return leaves its partition as eight 256-byte bursts back to back, so the channel's next burst follows the one just seen on TX once the merge has served the other partitions in turn.
+The bench cannot see the cycle in which the merge starts that burst, so it sweeps the XOFF over 20 delays after the burst it saw, and the time from the XOFF's RX group to the next burst's control word on TX shows where each XOFF fell.
+The table gives 4 cycles from the RX pins to the merge and 5 from the merge to the TX pins, so a burst that opens on TX 8 cycles after the XOFF's group was started by the merge in the cycle before the XOFF reached it, the latest start that still leaves whole.
+The word slot in which that burst's control word leaves shows the framer's backlog ahead of it, and the XOFF stands in the last word slot of its RX group, the latest place in the group from which the latency is counted.
+The run prints the worst latency of all trials as ``xoff_worst_cycles``, beside the table's 19 cycles.
+
+``xon_wait`` builds the state of case W-2 (Design review) from the rules of Wrangell-ILKN Specification, section Admission.
+With three channels in XON and nothing else reserved, six packets are reserved, so a busy channel keeps XON at a completion while at most 8 chunks are handed on, and a fourth grant needs all 64 chunks unsent, which the paced link never allows.
+A seventh reserved packet, from a channel whose XOFF is not yet effective, would put the next busy channel to complete in XOFF.
+Until the three hold XON, the far end therefore ends no packet of the partition while such an XOFF may still run, which the bench takes as 330 cycles from our calendar's XOFF, and the busy channels' packets stay open meanwhile, so that no idle withdrawal takes them.
+Packets end at least 64 cycles apart, so that the request side has read one before the next completes.
+Built with this bench against the RTL of commit ``664a53a``, before the lease, the run fails with seeds 1 to 3: the busy channels hold XON for all 9,800 cycles, and the grant check reports that partition 2 granted no XON on our TX calendar for more than 8,233 cycles while channel 131 waited.
+With the lease the waiting channel is granted 1,048 cycles after the third grant.
+
 Results
 =======
 
-The bench was run with seed 1 on the RTL of commit ``ad0f9e0``, the last commit that changed ``rtl/``, in Verilator (``make bench BUILD=build/tbmut``), with the bench that brought the top's mutants over their bars.
-Every run passes, and the eleven runs took 22.2 to 23.4 s together in three runs, against a limit of 40 s.
+The runs below were made in Verilator with ``tb/bench.mk``'s binary, each run of ``designs/wrangell.json`` with ``+seed=1``, ``2`` and ``3``, outside CI.
+The first table is the RTL of commit ``664a53a``, unchanged since ``ad0f9e0``, with this bench and its eleven runs, the tree on which the top's mutant draw below ran.
+Every run passes with every seed, and ``make bench`` ran the eleven runs with seed 1 in 26.4 s, against a limit of 40 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 12 56
+   :widths: 16 28 28 28
 
    * - Run
-     - Verdict
-     - Time
-     - Figures
+     - Seed 1
+     - Seed 2
+     - Seed 3
    * - ``workload``
-     - PASS
-     - 1.6 s
-     - ``rx_gbps`` 244.2, ``tx_gbps`` 229.8, 10,323 cycles
+     - PASS, 10,347 cycles, ``rx_gbps`` 244.2, ``tx_gbps`` 229.8
+     - PASS, 10,369 cycles, ``rx_gbps`` 244.2, ``tx_gbps`` 229.8
+     - PASS, 10,369 cycles, ``rx_gbps`` 244.4, ``tx_gbps`` 230.7
    * - ``xoff``
-     - PASS
-     - 3.4 s
-     - ``xoff_cycles`` 16, 22,579 cycles
+     - PASS, 22,603 cycles
+     - PASS, 22,395 cycles
+     - PASS, 22,447 cycles
    * - ``faults``
-     - PASS
-     - 3.1 s
-     - 20,061 cycles
+     - PASS, 20,181 cycles
+     - PASS, 15,255 cycles
+     - PASS, 15,447 cycles
    * - ``reset_core``
-     - PASS
-     - 1.5 s
-     - 9,735 cycles
+     - PASS, 9,831 cycles
+     - PASS, 9,879 cycles
+     - PASS, 9,849 cycles
    * - ``reset_axi``
-     - PASS
-     - 1.3 s
-     - 8,495 cycles
+     - PASS, 10,053 cycles
+     - PASS, 10,095 cycles
+     - PASS, 9,883 cycles
    * - ``interleave``
-     - PASS
-     - 2.1 s
-     - 13,617 cycles
+     - PASS, 13,641 cycles
+     - PASS, 13,441 cycles
+     - PASS, 13,677 cycles
    * - ``short``
-     - PASS
-     - 1.9 s
-     - 12,343 cycles
+     - PASS, 12,439 cycles
+     - PASS, 12,311 cycles
+     - PASS, 12,651 cycles
    * - ``admission``
-     - PASS
-     - 2.4 s
-     - 15,637 cycles
+     - PASS, 18,175 cycles
+     - PASS, 18,189 cycles
+     - PASS, 18,193 cycles
    * - ``replay``
-     - PASS
-     - 0.9 s
-     - 5,991 cycles
+     - PASS, 8,661 cycles
+     - PASS, 8,547 cycles
+     - PASS, 8,499 cycles
    * - ``starve``
-     - PASS
-     - 2.0 s
-     - 12,969 cycles
+     - PASS, 12,969 cycles
+     - PASS, 12,649 cycles
+     - PASS, 13,225 cycles
    * - ``handle_race``
-     - PASS
-     - 1.3 s
-     - 8,241 cycles
+     - PASS, 8,241 cycles
+     - PASS, 8,305 cycles
+     - PASS, 7,921 cycles
 
-In ``faults`` the reassembly buffers had 26, 29, 23 and 25 of 64 chunks free when the abort of the first hold came, and ``IN_ABORT_DROPS`` read 13, 10, 8 and 7 against bounds of 5 to 13, 7 to 10, 5 to 9 and 1 to 10.
-These fault figures and the ``xoff`` note below come from the bench's earlier run with commit ``ad0f9e0`` (``build/verif2``), before the changes for the top's mutants.
-In ``xoff`` partition 0 held all 16 tags about 1,500 cycles after every channel went to XOFF, and the merge discarded nothing in that phase.
+The second table is the RTL of commit ``2d1a547``, which holds the changes for W-2 to W-5, with this bench and the five runs added for those changes.
+Here 45 of the 48 runs pass.
+``one_partition`` fails with every seed, because one partition alone took 146.0, 150.0 and 152.6 Gb/s on RX, below the 200 Gb/s that the run requires.
+That is the design's rate, which is a known fault (Design review, case C-5), and not a fault of the bench.
+The sixteen runs took 34 to 36 s together with three running side by side, close to the limit of 40 s, and are more than the twelve runs that the sign-off allows for one bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``workload``
+     - PASS, 9,985 cycles, ``rx_gbps`` 244.3, ``tx_gbps`` 242.0
+     - PASS, 9,921 cycles, ``rx_gbps`` 244.3, ``tx_gbps`` 242.3
+     - PASS, 9,985 cycles, ``rx_gbps`` 244.3, ``tx_gbps`` 242.4
+   * - ``xoff``
+     - PASS, 25,007 cycles
+     - PASS, 25,439 cycles
+     - PASS, 25,195 cycles
+   * - ``faults``
+     - PASS, 20,053 cycles
+     - PASS, 20,331 cycles
+     - PASS, 17,047 cycles
+   * - ``reset_core``
+     - PASS, 9,645 cycles
+     - PASS, 13,465 cycles
+     - PASS, 13,221 cycles
+   * - ``reset_axi``
+     - PASS, 9,417 cycles
+     - PASS, 9,043 cycles
+     - PASS, 9,471 cycles
+   * - ``interleave``
+     - PASS, 13,085 cycles
+     - PASS, 12,685 cycles
+     - PASS, 12,721 cycles
+   * - ``short``
+     - PASS, 12,375 cycles
+     - PASS, 12,375 cycles
+     - PASS, 12,481 cycles
+   * - ``admission``
+     - PASS, 15,813 cycles
+     - PASS, 15,539 cycles
+     - PASS, 15,455 cycles
+   * - ``replay``
+     - PASS, 7,923 cycles
+     - PASS, 7,927 cycles
+     - PASS, 7,893 cycles
+   * - ``starve``
+     - PASS, 13,289 cycles
+     - PASS, 14,249 cycles
+     - PASS, 12,841 cycles
+   * - ``handle_race``
+     - PASS, 7,377 cycles
+     - PASS, 7,313 cycles
+     - PASS, 7,329 cycles
+   * - ``one_partition``
+     - FAIL, 6,625 cycles, ``rx_one_partition_gbps`` 146.0, ``tx_one_partition_gbps`` 169.0
+     - FAIL, 6,775 cycles, ``rx_one_partition_gbps`` 150.0, ``tx_one_partition_gbps`` 174.0
+     - FAIL, 6,625 cycles, ``rx_one_partition_gbps`` 152.6, ``tx_one_partition_gbps`` 174.8
+   * - ``short_return``
+     - PASS, 4,905 cycles
+     - PASS, 4,969 cycles
+     - PASS, 4,969 cycles
+   * - ``xoff_worst``
+     - PASS, 7,157 cycles, ``xoff_worst_cycles`` 16
+     - PASS, 7,125 cycles, ``xoff_worst_cycles`` 16
+     - PASS, 7,171 cycles, ``xoff_worst_cycles`` 16
+   * - ``xon_wait``
+     - PASS, 12,247 cycles
+     - PASS, 12,255 cycles
+     - PASS, 12,375 cycles
+   * - ``two_xoff``
+     - PASS, 9,511 cycles
+     - PASS, 10,291 cycles
+     - PASS, 9,497 cycles
+
+In ``faults``, ``IN_ABORT_DROPS`` and ``IN_MALFORMED`` matched the RX reference in every partition with every seed, for example 13, 10, 8 and 7 aborted packets and 2, 0, 1 and 3 malformed ones with seed 1 on the first RTL.
+The old bounds failed with seeds 2 and 3 because the far end counted the packets open at an abort only after it had closed the one that an empty burst with EOP ended, which the partition still held open, so the upper bound was one short.
+In ``reset_core`` the reference gave 0, 0, 1 and 2 malformed packets with seed 1 on the first RTL, from packets that the far end continued across the second core reset, and the counters read the same.
 
 Gate-level runs
 ---------------
@@ -312,9 +475,11 @@ The survivors are these:
    * - ``admission``: ``EFFECT_TICKS`` one tick shorter (control draw)
      - It moves the end of the XOFF grace period by 64 cycles, which no port shows within the specification's range.
 
-The top's draw (``signoff run signoff/wrangell.toml --only mutants --out build/so_top_mut_tb``) caught 27 of 30 (bar 26) and 16 of 20 in control logic (bar 14), against 22 and 12 with the bench before these checks (``build/so_top_mut_base``).
-With this bench the partition's own draw still caught 26 of 30 and 19 of 20 (``build/so_part_mut_tb``).
-The new catches, by number in the top's draw:
+The top's draw with this bench (``signoff run signoff/wrangell.toml --only mutants --out build/h4_so_mut -j 3``) caught 28 of 30 (93%, bar 85%) and 17 of 20 in control logic (85%, bar 70%), against 27 and 16 with the bench before the RX reference and the directed cases below (``build/so_top_mut_tb``) and 22 and 12 before that (``build/so_top_mut_base``).
+It drew the same mutants as before.
+It ran on a copy of the tree with the RTL of commit ``664a53a`` and this bench's eleven runs, because the working tree then held uncommitted RTL for W-2 to W-5 on which ``xoff`` fails (Results), and the check needs every run to pass with no mutant on.
+The partition's own draw was not run again with this bench.
+The catches, by number in the top's draw:
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +487,14 @@ The new catches, by number in the top's draw:
 
    * - Mutant
      - Caught by
-   * - 2, 3, 17 and 96, flow-control block and tag views
+   * - 2, 3 and 96, flow-control block and tag views
      - The merge discarded bursts while two partitions were held in XOFF, or while half of their calendar blocks were (``xoff``)
+   * - 17, bit 9 of one lane's calendar bits stuck at XOFF for block 12
+     - Channel 201's packet did not leave while its block's slot stood in that lane (``replay``, lane sweep)
+   * - 7, ``pend_alloc``'s free walk for chunk 37 of partition 2
+     - The walk that ends on chunk 37 frees it while a held return occupies it, the next one-chunk return is written over it, and the held return leaves with another packet's bytes (``admission``, chunk 37 case)
+   * - 101, ``admission``'s ``pending_q`` of channel 5 in partition 3
+     - The mutant turns ``pending_q`` over in every cycle in which no grant, revoke or effect sets it, so the timer never counts the reset's XOFF of channel 5 to its effect, and its reservation keeps partition 3 at three XON channels (``handle_race``, first grants after the reset)
    * - 9, reassembly drop parity
      - Chunk 33 is lost after the drop of a long packet, so ``STATUS`` shows 63 free chunks (``admission``)
    * - 14, a write strobe stuck at 1
@@ -343,33 +514,42 @@ The survivors of the top's draw are these:
 
    * - Mutant
      - Why it survives
-   * - 5, 101 and 110, ``admission``'s ``pending_q``
-     - It only feeds the effect timer. Grant, revoke and ``fc_req_xoff`` never depend on it, so by this reasoning they change no output. No proof was run.
+   * - 5, ``admission``'s ``pending_q`` of channel 36 in partition 1 held at 1
+     - PROOF5
+   * - 110, ``admission``'s revoke of channel 11 in partition 2 inverted for ``pending_q``
+     - PROOF110
    * - 26, ``tx_valid`` stuck at 1 at the PHY
      - The register always loads 1, so it differs only before the first clock edge, and the check starts from all ones.
    * - 95, ``ingress``'s partial compare
      - The deframer sends a partial word that ends no packet only with ``error`` set, and ``error`` wins over ``partial``, so the top cannot show it.
    * - 93, ``tag_table``'s block compare for one channel
      - The wrong view exists only at allocation, and the next update of its block corrects it within 16 cycles, before the bench's cluster, at 8 cycles at least, can return the packet.
-   * - 7, ``pend_alloc``'s free walk for chunk 37 of partition 2
-     - A walk must stop on chunk 37 while it is in use. The chunk was in use for 1,455 cycles in ``xoff`` and 3,065 in ``starve``, and no walk stopped on it. Two attempts with more load on partition 2 did not catch it.
 
 Known misses
 ============
 
-- The XOFF run sweeps the XOFF over the phases of TX bursts but cannot see the merge, so it cannot show that it hit the worst case of the XOFF budget. It reports the worst latency it saw.
-- No run reaches the slave's wait for the core side after an AXI reset alone. The eight short resets of ``reset_axi`` end after the core has finished the interrupted write.
+- ``xoff_worst`` reaches the worst case of the XOFF table only by its sweep. It does not see the merge's start or the framer's backlog, but only their effect at the TX pins, and it takes the split of 4 and 5 cycles around the merge from the specification. A trial hits the latest start only where its delay matches the gap between two bursts of the channel, which changes with the round robin and the framer's pauses, so 30 trials gave 2, 1 and 1 such hits with seeds 1 to 3. No burst control word was seen in word slot 3, so no burst stood behind a backlog of 3 slots, and no trial has pad words of short bursts in the backlog.
+- The per-channel bound on the wait for XON, 518,542 cycles at our TX calendar, is longer than any run, so only the grant gap can fail. Neither is judged in a partition during the 8,100 cycles after a core reset, while the far end holds one of its channels in XOFF, or under load that keeps a packet more than 1,024 cycles from its request. With seed 1 gaps were judged in ``workload``, ``xoff``, ``reset_axi``, ``interleave``, ``admission``, ``starve``, ``xon_wait`` and ``two_xoff``, and in none of the other runs, which are shorter or keep a condition broken.
+- ``xon_wait`` reaches the state of W-2 only through the bench's own control: a paced link, packets held open while the bench's estimate of an XOFF's grace (330 cycles from our calendar) runs, and packets ending 64 cycles apart. A busy channel that loses XON before the phase is replaced and the phase started again. The run shows the lease acting once, but it does not measure the lease's cost to the busy channels (C-10), and it builds the state only in partition 2 from an idle start.
+- ``two_xoff`` does not judge the other channels' rate during the hold, because the specification gives no floor for it and states that held channels can leave every other channel only its own place. Its limit on the wait for the own place, ``REQUEST_CYCLES``, is borrowed from the assumptions of the bound on the wait for XON, because the specification gives none for it. Counted from a packet's EOP alone, a channel that had started five packets back to back waited 1,557 cycles for its fifth with the shared places, so only the wait from the channel's last delivery is judged.
+- ``one_partition`` measures TX only in cycles with 1 KB of returned payload waiting. When RX falls well below the TX rate, such cycles are few, and the run fails for want of them rather than for a low TX figure.
+- The cases that the reviews of the changes proposed for the testbench are not run: four channels held in XOFF from the start while a fifth must still be granted, the lease's cost to three busy channels among 61 idle ones, and a discard of an 8-word burst while one partition sends at the full rate.
+- The one channel at the end of ``two_xoff`` sent 134.3 to 138.1 Gb/s (``one_channel_gbps``, seeds 1 to 3) at the cluster's longest latency, against the 187 Gb/s that Wrangell-ILKN Specification, section Cipher requests, estimates for four packets in flight. At its cap the channel is put in XOFF (section Admission), and its next packets reach the request side only after its next grant, so the cap is not what limits it. The figure is printed, not judged.
+- The depth check of that channel reads the tags in use from ``STATUS``, which counts the one channel only because the rest of the partition is held back, and a tag comes back a few cycles after its packet leaves the cap count, so the check accepts 5 as well. It judges only the intervals that begin at the cap with a packet waiting, 12 to 15 with seeds 1 to 3. Raised to 6 tags, it failed every interval.
+- The shared pool check of ``xoff`` reaches its chunk half, 27 chunks with seed 2, but not its tag half: the partitions held 3 to 6 tags at the XOFF and took at most 5 more. It takes what a partition holds 100 cycles after the XOFF, with the request side held, as committed before the XOFF, so a commit in those cycles would loosen the bound. On the RTL of commit ``664a53a``, which has no pool, it failed with 28 and 31 pending chunks.
+- The far end's check for drops for space flags a channel that takes more than 8 chunks after its XOFF, which a channel with a 2,048-byte packet open and one more started before the XOFF takes effect does within the two packets that admission keeps for it. With seed 1 this happened in 7 of the 16 runs, ``two_xoff`` among them, and each time every packet of the partition may then be dropped for 512 cycles, which the scoreboard and the cluster's cap check accept.
+- The top's mutant draws ran with the earlier form of the last phase of ``xoff``, which held all 16 tags of two partitions. The phase now holds at most 9, and the draws have not been run again, so the catches credited to it (2, 3 and 96) are not confirmed with the present bench.
+- ``handle_race`` sends at 25 of 32 word groups, so its handle writes never wait behind a spine word in every cycle. The end of ``reset_axi`` covers that wait.
 - The pending cap is not checked for a channel with a packet that may be dropped, and the bench sees requests and deliveries a few cycles after the DUT counts them.
 - A return whose tag changes always changes to tag 63, so the case of a change to an outstanding tag is not run.
 - ``starve`` notes, and does not fail, a long packet that the far end could not start while the load lasted, and with seed 1 only one of the three starts.
-- ``RX_ABORTS`` is not compared per partition, and ``IN_ABORT_DROPS`` only against bounds, because which open packets a partition still holds at an abort depends on the spine's timing. The bounds are loose (5 to 13 for partition 0 in ``faults``), so a count that is short by one passes unless a surely open packet is missed.
+- The RX reference does not follow overruns, so ``IN_ABORT_DROPS`` is not judged in ``short``, nor drops for space, so in a partition with such drops either of its counts may be lower by that many. After a core reset the counts need only match one of nine starts of the reference, so a count that equals another start's passes there.
 - The holds of ``faults`` and the XOFF of a whole partition in ``xoff`` reach particular chunks, order queue entries and tags only by the load of the run. With another seed or another ``IN_FLIGHT`` they may miss the same faults.
 - ``reset_core`` holds only channel 1 at its pending cap through a core reset. A lost reset of another channel's count shows only where the run starts that count at random or at all ones, as the mutant check does.
 - The interface states that a word with a framing error enters the next CRC24 as a data word, but the bench still treats its place as open. It accepts ``RX_CRC_ERRORS`` one higher and lets the packet opened by the next control word be dropped.
 - The order of an AXI read and write arriving in one cycle is checked only for a handle register.
 - No run drives ``scan_en``. Scan shift is covered by its own simulation.
 - The rates of ``short`` (partition 2) and of the held-channel part of ``xoff`` are compared only with each other or printed, because the specification gives no figure for them.
-- With seeds 2 and 3, ``faults`` fails its ``IN_ABORT_DROPS`` bounds (5 against 2 to 4, and 11 against 4 to 10), with the bench of this commit and with the one before it. The bounds or the design is wrong there, and this has not been settled.
-- After the core resets of ``reset_core``, ``IN_MALFORMED`` reads 1 and 2 in partitions 2 and 3, so it is not judged in that run. The cause has not been looked at.
-- The catch of mutant 17 in the top's draw rests on one discarded burst of channel 201. When another phase was added to ``xoff`` it survived, so the margin of the top's draw over its bar is one fragile catch.
+- The case of chunk 37 at the end of ``admission`` rests on the allocator's order, which the specification does not state. If the order changes, the case still passes but no longer holds chunk 37 while walks end on it.
+- The lane sweep at the end of ``replay`` has the far end send on channels that our calendar holds in XOFF, which the far end's rule forbids, and each packet's one chunk keeps the buffer from filling. The sweep shows that every lane's XON reaches every channel, but not that its XOFF does.
 - The check that a channel with an open packet is put in XOFF only at its cap judged 1 case in ``workload`` and 3 in ``xoff`` on the unmutated RTL.

@@ -135,9 +135,34 @@ module cipher_model (
   logic rsp_ready_last = 0;
   int stall_left = 0;
 
+  // Let a paced link take the packet in progress up to its tail, and the tail and the next packet only where
+  // pacing allows. The first word gives the packet, and so its length.
+  function automatic bit pace_permits();
+    byte_array_t head;
+    int current;
+    int left;
+    current = -1;
+    if (receiving && incoming.size() >= 8) begin
+      head = new[8];
+      foreach (head[i])
+        head[i] = incoming[i];
+      current = header_id(head);
+      if (packets.exists(current)) begin
+        left = (packets[current].len + 31) / 32 - incoming.size() / 32 - int'(req_ready_last) - int'(req_ready_before);
+        if (left > pace_tail)
+          return 1;
+        if (left > 0)
+          return pace_next(part, current, 1);
+      end
+    end
+    return pace_next(part, current, pace_start_need(part));
+  endfunction
+
   // Stall in runs of one to cipher_stall_max cycles, so that both words in flight after a drop are exercised.
   function automatic bit next_req_ready();
     if (cycle < cipher_hold_until || cycle < cipher_hold_part[part])
+      return 0;
+    if (cipher_pace[part] && !pace_permits())
       return 0;
     if (stall_left > 0) begin
       stall_left--;

@@ -140,7 +140,6 @@ package tb_pkg;
     bit filler;
     longint close_cycle;
     longint sop_cycle;
-    longint spine_cycle = -1;
     string drop_reason;
   endclass
 
@@ -195,7 +194,13 @@ package tb_pkg;
   // cipher transform
   int expand_fixed = -1;
 
+  // When set, return 1 to return_short bytes after the request's whole 256-byte bursts, so that the return's last
+  // burst is that short and a return can be shorter than its request.
+  int return_short;
+
   function automatic int expansion(int handle, int len);
+    if (return_short > 0)
+      return len / 256 * 256 + 1 + (len * 7 + handle) % return_short - len;
     if (expand_fixed >= 0)
       return expand_fixed;
     return (len * 5 + handle * 3) % 65;
@@ -226,7 +231,8 @@ package tb_pkg;
     result = new[len + extra];
     checksum = 0;
     for (int i = 0; i < len; i++) begin
-      result[i] = data[i] ^ key_byte(handle, i);
+      if (i < len + extra)
+        result[i] = data[i] ^ key_byte(handle, i);
       checksum = (checksum + data[i]) & 32'hffff;
     end
     for (int j = 0; j < extra; j++)
@@ -305,8 +311,23 @@ package tb_pkg;
   longint xon_cycle[256];
   longint last_activity[256];
 
+  // While a channel waits, a partition's XON grants follow each other within GRANT_GAP_CYCLES, and the channel is
+  // granted within XON_WAIT_CYCLES, where the far end completes packets within FAR_PACKET_CYCLES and the request
+  // side takes them within REQUEST_CYCLES. Both bounds are taken at fc_req_xoff, which our calendar shows 9 to
+  // 142 cycles later.
+  localparam int GRANT_GAP_CYCLES = 8100;
+  localparam int XON_WAIT_CYCLES = 518400;
+  localparam int CALENDAR_SPREAD = 133;
+  localparam int CALENDAR_DELAY = 142;
+  localparam int FAR_PACKET_CYCLES = 512;
+  localparam int REQUEST_CYCLES = 1024;
+  longint last_grant[4];
+
+  // A directed case can have the far end send whatever our calendar shows.
+  bit far_end_ignores_xoff;
+
   function automatic bit channel_blocked(int chan);
-    return dut_xoff[chan] && cycle - dut_xoff_cycle[chan] >= far_end_reaction;
+    return !far_end_ignores_xoff && dut_xoff[chan] && cycle - dut_xoff_cycle[chan] >= far_end_reaction;
   endfunction
 
   // far end transmitter
@@ -377,11 +398,6 @@ package tb_pkg;
     p.drop_reason = reason;
   endfunction
 
-  // Bounds on each partition's IN_ABORT_DROPS. A packet is surely open there when its first spine word left the
-  // deframer well before the abort. The packet whose burst the failing word closes may count under another reason.
-  localparam int SPINE_MARGIN = 20;
-  int part_abort_low[4];
-  int part_abort_high[4];
   longint last_abort_cycle = -100000;
 
   // Drop every packet open at the far end, because a failed control word aborts them all.
@@ -393,9 +409,6 @@ package tb_pkg;
         if (!p.must_drop)
           aborted_packets++;
         last_abort_cycle = cycle;
-        part_abort_high[c / 64]++;
-        if (p != cur_pkt && !p.must_drop && !p.may_drop && p.spine_cycle >= 0 && cycle - p.spine_cycle >= SPINE_MARGIN)
-          part_abort_low[c / 64]++;
         mark_drop(p, reason);
       end
   endfunction
@@ -406,7 +419,6 @@ package tb_pkg;
     if (!p.must_drop)
       aborted_packets++;
     last_abort_cycle = cycle;
-    part_abort_high[p.chan / 64]++;
     mark_drop(p, reason);
   endfunction
 
@@ -423,13 +435,23 @@ package tb_pkg;
     note_pending(chan);
   endfunction
 
+  // While hold_eop is set, the far end starts no burst that would end a packet, so its open packets stay open,
+  // and otherwise it starts such bursts at least eop_spacing cycles apart.
+  bit hold_eop;
+  int eop_spacing;
+  longint last_eop_start = -100000;
+
+  function automatic bit eop_held(int remaining);
+    return (hold_eop || cycle - last_eop_start < eop_spacing) && remaining <= burst_limit;
+  endfunction
+
   // Pick a new packet from the start queue, keeping the queue's order within each channel.
   function automatic packet take_new_packet();
     bit seen[256];
     for (int i = 0; i < start_q.size(); i++) begin
       packet p;
       p = start_q[i];
-      if (!seen[p.chan] && open_pkt[p.chan] == null && !channel_blocked(p.chan)) begin
+      if (!seen[p.chan] && open_pkt[p.chan] == null && !channel_blocked(p.chan) && !eop_held(p.len)) begin
         start_q.delete(i);
         return p;
       end
@@ -444,7 +466,7 @@ package tb_pkg;
     sop = 0;
     if (!interleave && cur_pkt != null)
       if (open_pkt[cur_pkt.chan] == cur_pkt)
-        return cur_pkt.chan;
+        return eop_held(cur_pkt.len - open_offset[cur_pkt.chan]) ? -1 : cur_pkt.chan;
     if (open_list.size() < max_open) begin
       p = take_new_packet();
       if (p != null) begin
@@ -455,11 +477,12 @@ package tb_pkg;
         return p.chan;
       end
     end
-    if (open_list.size() > 0) begin
+    for (int n = 0; n < open_list.size(); n++) begin
       int chan;
       chan = open_list.pop_front();
       open_list.push_back(chan);
-      return chan;
+      if (!eop_held(open_pkt[chan].len - open_offset[chan]))
+        return chan;
     end
     return -1;
   endfunction
@@ -493,7 +516,58 @@ package tb_pkg;
     end
   endfunction
 
+  // The XOFF grace period after a core reset ends for every channel at the same tick, and then nothing is
+  // reserved, so a partition without traffic grants four channels one after another from where its grant
+  // pointer stands (Wrangell-ILKN Specification, section Admission). They hold XON together until the first of
+  // them has been idle for 257 cycles, which shows on our calendar later than the last of the four grants,
+  // so our calendar must show four channels of the partition in XON before any of its channels turns back to
+  // XOFF, within 700 cycles of the reset, in every partition on which the far end has started nothing.
+  localparam int FIRST_GRANT_CYCLES = 700;
+  longint first_grant_due = -1;
+  bit first_grant_traffic[4];
+  bit first_grant_seen[4];
+  bit first_grant_revoked[4];
+
+  function automatic void first_grants_begin(bit in_reset);
+    first_grant_due = in_reset ? -1 : cycle + FIRST_GRANT_CYCLES;
+    first_grant_traffic = '{default: 0};
+    first_grant_seen = '{default: 0};
+    first_grant_revoked = '{default: 0};
+  endfunction
+
+  // Take one calendar slot of our TX before it updates the far end's view of our XOFF.
+  function automatic void first_grants(int slot, logic [15:0] xon);
+    int judged;
+    int p;
+    int count;
+    if (first_grant_due < 0)
+      return;
+    p = slot / 4;
+    for (int i = 0; i < 16; i++)
+      if (!dut_xoff[16 * slot + i] && !xon[15 - i])
+        first_grant_revoked[p] = 1;
+    count = 0;
+    for (int c = 64 * p; c < 64 * p + 64; c++)
+      if (c / 16 == slot ? xon[15 - c % 16] : !dut_xoff[c])
+        count++;
+    if (count >= 4 && !first_grant_revoked[p] && !first_grant_traffic[p])
+      first_grant_seen[p] = 1;
+    if (cycle < first_grant_due)
+      return;
+    judged = 0;
+    for (int p = 0; p < 4; p++)
+      if (!first_grant_traffic[p]) begin
+        judged++;
+        if (!first_grant_seen[p])
+          fail($sformatf("partition %0d had no traffic, but four of its channels did not hold XON together within %0d cycles of the core reset",
+                         p, FIRST_GRANT_CYCLES));
+      end
+    note($sformatf("first grants after the core reset judged in %0d of 4 partitions, those without traffic", judged));
+    first_grant_due = -1;
+  endfunction
+
   function automatic void packet_started(packet p);
+    first_grant_traffic[p.chan / 64] = 1;
     last_activity[p.chan] = cycle;
     p.started = 1;
     p.sop_cycle = cycle;
@@ -534,6 +608,10 @@ package tb_pkg;
     last_emit = 4 * ((words - 1) / 4) + 1;
     return rx_word_slot >= words - last_emit + 1;
   endfunction
+
+  // The far end can raise one channel's XOFF in the first control word of its slot from a given cycle on.
+  int xoff_due_chan = -1;
+  longint xoff_due_cycle;
 
   function automatic logic [65:0] make_control();
     logic [63:0] word;
@@ -623,6 +701,11 @@ package tb_pkg;
       slot = (rx_slot + 1) % 16;
     end
     reset_calendar = slot == 0;
+    if (xoff_due_chan >= 0 && slot == xoff_due_chan / 16 && cycle >= xoff_due_cycle) begin
+      fe_xoff[xoff_due_chan] = 1;
+      xoff_events++;
+      xoff_due_chan = -1;
+    end
     calendar = calendar_bits(slot);
 
     word = control_word(chan >= 0, sop, eop_format, reset_calendar, calendar, chan >= 0 ? chan[7:0] : 8'd0);
@@ -685,8 +768,10 @@ package tb_pkg;
       for (int i = 0; i < 16; i++) begin
         int c;
         c = 16 * slot + i;
-        if (fe_xoff[c] && !sent_xoff[c])
+        if (fe_xoff[c] && !sent_xoff[c]) begin
           xoff_sent_cycle[c] = cycle;
+          xoff_latency_of[c] = 0;
+        end
         sent_xoff[c] = fe_xoff[c];
       end
     rx_slot = slot;
@@ -732,6 +817,8 @@ package tb_pkg;
       end
       cur_sop = sop;
       cur_eop = empty_end || cur_burst_bytes == remaining;
+      if (cur_eop)
+        last_eop_start = cycle;
       cur_words_left = (cur_burst_bytes + 7) / 8;
       cur_burst_sent = 0;
       cur_eop_format = {1'b1, cur_burst_bytes[2:0]};
@@ -761,8 +848,6 @@ package tb_pkg;
       word[63 - 8 * i -: 8] = p.data[offset + i];
     rx_crc = crc24_word(rx_crc, word);
     open_offset[p.chan] = offset + valid;
-    if (p.spine_cycle < 0 && offset + valid > 32)
-      p.spine_cycle = cycle;
     cur_words_left--;
     cur_burst_sent += valid;
     rx_payload_bytes += valid;
@@ -784,6 +869,13 @@ package tb_pkg;
     return {HDR_DATA, word};
   endfunction
 
+  // A forced word can wait for one word slot of its group.
+  int force_word_slot = -1;
+
+  function automatic bit force_slot_reached();
+    return force_word_slot < 0 || rx_word_slot == force_word_slot;
+  endfunction
+
   // Cut the burst short at a 32-byte boundary when a control word is forced, which is a legal burst.
   function automatic bit can_cut_burst();
     return cur_burst && cur_burst_sent > 0 && cur_burst_sent % 32 == 0
@@ -798,17 +890,232 @@ package tb_pkg;
       rx_crc = crc24_word(rx_crc, word[63:0]);
       return word;
     end
-    if (force_control && cycle >= force_cycle && can_cut_burst()) begin
+    if (force_control && cycle >= force_cycle && force_slot_reached() && can_cut_burst()) begin
       cur_eop = 0;
       cur_words_left = 0;
     end
     if (cur_burst && cur_words_left > 0)
       return make_data();
-    if (force_control && cycle >= force_cycle) begin
+    if (force_control && cycle >= force_cycle && force_slot_reached()) begin
       force_control = 0;
       force_slot0 = 1;
     end
     return make_control();
+  endfunction
+
+  // Reference of the RX path for IN_ABORT_DROPS and IN_MALFORMED. It reads the RX word stream as the deframer
+  // does, cuts each passed burst into spine words, and applies the partitions' word rules to them, so it knows
+  // which packets every partition has open when an abort reaches it.
+  class rx_reference;
+    longint take_from;
+    bit taking;
+    logic [23:0] crc;
+    bit discard;
+    bit in_burst;
+    int burst_chan;
+    bit burst_sop;
+    bit burst_first;
+    int fill;
+    int words;
+    bit chan_open[256];
+    bit chan_discard[256];
+    int chan_words[256];
+    int aborts[4];
+    int malformed[4];
+
+    // Start again as the core leaves reset, taking groups from the given cycle on.
+    function void restart(longint from);
+      take_from = from;
+      taking = 0;
+      discard = 1;
+      in_burst = 0;
+      fill = 0;
+      words = 0;
+      for (int c = 0; c < 256; c++) begin
+        chan_open[c] = 0;
+        chan_discard[c] = 0;
+        chan_words[c] = 0;
+      end
+      aborts = '{default: 0};
+      malformed = '{default: 0};
+    endfunction
+
+    // Apply the partition's rules to one spine word.
+    function void spine_word(bit eop, bit burst_end, bit error, bit partial);
+      int c;
+      int p;
+      bit failed;
+      c = burst_chan;
+      p = c / 64;
+      failed = burst_end && error;
+      if (burst_first && burst_sop) begin
+        if (chan_open[c])
+          malformed[p]++;
+        chan_open[c] = 0;
+        if (!failed && partial)
+          malformed[p]++;
+        if (failed || partial) begin
+          chan_discard[c] = !eop;
+        end else begin
+          chan_open[c] = !eop;
+          chan_discard[c] = 0;
+          chan_words[c] = 1;
+        end
+      end else if (chan_open[c]) begin
+        if (!failed && partial)
+          malformed[p]++;
+        if (failed || partial || chan_words[c] == 64) begin
+          chan_open[c] = 0;
+          chan_discard[c] = !eop;
+        end else begin
+          chan_words[c]++;
+          chan_open[c] = !eop;
+        end
+      end else begin
+        if (!chan_discard[c])
+          malformed[p]++;
+        chan_discard[c] = !eop;
+      end
+      burst_first = 0;
+    endfunction
+
+    // A failed word aborts every open packet, unless the deframer is already discarding.
+    function void failure();
+      if (!discard)
+        for (int c = 0; c < 256; c++)
+          if (chan_open[c]) begin
+            aborts[c / 64]++;
+            chan_open[c] = 0;
+            chan_discard[c] = 1;
+          end
+      discard = 1;
+      in_burst = 0;
+      fill = 0;
+    endfunction
+
+    function void word(logic [1:0] header, logic [63:0] value);
+      logic [63:0] zeroed;
+      logic [3:0] eop_format;
+      bit has_eop;
+      bit good;
+
+      // data words and framing errors enter the CRC24 as data
+      if (!(header == HDR_CTRL && value[63])) begin
+        crc = crc24_word(crc, value);
+        if (header != HDR_DATA) begin
+          failure();
+        end else if (in_burst) begin
+          if (fill == 4) begin
+            spine_word(0, 0, 0, 0);
+            fill = 0;
+          end
+          fill++;
+          if (words <= 32)
+            words++;
+        end
+        return;
+      end
+
+      // check the control word
+      zeroed = value;
+      zeroed[23:0] = '0;
+      good = ~crc24_word(crc, zeroed) == value[23:0];
+      crc = 24'hffffff;
+      eop_format = value[60:57];
+      has_eop = eop_format != 4'b0000;
+      if (!good || (!eop_format[3] && eop_format[2:1] != 2'b00) || (!value[62] && value[61])) begin
+        failure();
+        return;
+      end
+
+      // close the burst; its last spine word carries the result
+      if (in_burst) begin
+        in_burst = 0;
+        if (fill > 0)
+          spine_word(has_eop, 1, eop_format == 4'b0001 || words > 32 || (!has_eop && words % 4 != 0),
+                     !has_eop && fill != 4);
+        else if (burst_sop || has_eop)
+          failure();
+      end
+
+      // open the next burst, which ends the discard only with SOP
+      if (value[62] && (!discard || value[61])) begin
+        discard = 0;
+        in_burst = 1;
+        burst_chan = value[39:32];
+        burst_sop = value[61];
+        burst_first = 1;
+        fill = 0;
+        words = 0;
+      end
+    endfunction
+
+    function void group(longint group_cycle, logic [7:0] header, logic [255:0] data);
+      if (!taking && group_cycle >= take_from) begin
+        taking = 1;
+        crc = 24'hffffff;
+      end
+      if (taking)
+        for (int slot = 0; slot < 4; slot++)
+          word(header[7 - 2 * slot -: 2], data[255 - 64 * slot -: 64]);
+    endfunction
+  endclass
+
+  // The deframer takes its first group within 8 cycles after core_rst_n rises (Wrangell-ILKN Interface, section RX
+  // rules), so one copy of the reference starts in each of those cycles, and the counters must match one copy.
+  localparam int RX_START_CYCLES = 9;
+  rx_reference rx_refs[RX_START_CYCLES];
+
+  function automatic void rx_reference_restart(bit in_reset);
+    for (int k = 0; k < RX_START_CYCLES; k++) begin
+      if (rx_refs[k] == null)
+        rx_refs[k] = new;
+      rx_refs[k].restart(in_reset ? longint'(1) << 60 : cycle + 1 + k);
+    end
+  endfunction
+
+  // Compare each partition's IN_ABORT_DROPS and IN_MALFORMED with the copies. A drop for space closes a packet
+  // that the reference still holds open, so each count may then fall short by up to that partition's drops for
+  // space. After an overrun the deframer has dropped words that the reference took, so aborts are not judged.
+  function automatic bit rx_reference_matches(int k, int aborts[4], int malformed[4], int space[4], bit overruns);
+    for (int p = 0; p < 4; p++) begin
+      if (malformed[p] > rx_refs[k].malformed[p] || malformed[p] < rx_refs[k].malformed[p] - space[p])
+        return 0;
+      if (!overruns && (aborts[p] > rx_refs[k].aborts[p] || aborts[p] < rx_refs[k].aborts[p] - space[p]))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void judge_rx_reference(int aborts[4], int malformed[4], int space[4], bit overruns);
+    int matching;
+    bit exact;
+    string unjudged;
+    string matched;
+    matching = -1;
+    exact = 1;
+    unjudged = overruns ? " (aborts not judged)" : "";
+    for (int k = RX_START_CYCLES - 1; k >= 0; k--) begin
+      if (rx_reference_matches(k, aborts, malformed, space, overruns))
+        matching = k;
+      if (rx_refs[k].aborts != rx_refs[0].aborts || rx_refs[k].malformed != rx_refs[0].malformed)
+        exact = 0;
+    end
+    for (int p = 0; p < 4; p++)
+      note($sformatf("partition %0d: IN_ABORT_DROPS %0d and IN_MALFORMED %0d, the reference gives %0d and %0d%s", p,
+                     aborts[p], malformed[p], rx_refs[matching < 0 ? 0 : matching].aborts[p],
+                     rx_refs[matching < 0 ? 0 : matching].malformed[p], unjudged));
+    if (!exact)
+      for (int k = 0; k < RX_START_CYCLES; k++) begin
+        matched = k == matching ? ", matched" : "";
+        note($sformatf("reference started %0d cycles after core_rst_n rose: IN_ABORT_DROPS %0d/%0d/%0d/%0d, IN_MALFORMED %0d/%0d/%0d/%0d%s",
+                       k + 1, rx_refs[k].aborts[0], rx_refs[k].aborts[1], rx_refs[k].aborts[2], rx_refs[k].aborts[3],
+                       rx_refs[k].malformed[0], rx_refs[k].malformed[1], rx_refs[k].malformed[2],
+                       rx_refs[k].malformed[3], matched));
+      end
+    if (matching < 0)
+      fail(exact ? "IN_ABORT_DROPS or IN_MALFORMED differs from the reference"
+                 : "IN_ABORT_DROPS or IN_MALFORMED differs from the reference for every cycle in which the deframer may have left the core reset");
   endfunction
 
   // Give the PHY model its next RX word group.
@@ -829,6 +1136,9 @@ package tb_pkg;
       data[255 - 64 * slot -: 64] = word[63:0];
     end
     rx_words_sent += 4;
+    foreach (rx_refs[k])
+      if (rx_refs[k] != null)
+        rx_refs[k].group(cycle, header, data);
   endfunction
 
   // Send an XOFF or XON for a channel of slot 0 in the next word group, cutting a burst if need be.
@@ -858,9 +1168,21 @@ package tb_pkg;
   int tx_bursts;
   int tx_packets;
   longint last_delivery;
+  longint chan_delivery[256];
   longint chan_tx_bytes[256];
   int tx_bursts_of[256];
-  localparam int BUSY_BACKLOG = 4096;
+  int busy_backlog = 4096;
+
+  // where and when the last TX burst of each channel opened, and the packet's bytes before it
+  int tx_word_slot;
+  longint tx_burst_cycle[256];
+  int tx_burst_slot[256];
+  int tx_burst_offset[256];
+
+  // BurstShort of 32 bytes: four slots, data or idle control words, between burst control words
+  localparam int BURST_SHORT_SLOTS = 4;
+  int tx_slots_since_burst = BURST_SHORT_SLOTS;
+  int burst_short_checks;
 
   byte unsigned got[$];
 
@@ -919,6 +1241,7 @@ package tb_pkg;
     part_delivered[chan / 64]++;
     tx_packets++;
     last_delivery = cycle;
+    chan_delivery[chan] = cycle;
   endfunction
 
   // Clear the far end's receiver, because a core reset cuts the DUT's TX short.
@@ -930,10 +1253,31 @@ package tb_pkg;
     tx_in_burst = 0;
     tx_crc = 24'hffffff;
     tx_calendar_resync = 1;
+    tx_slots_since_burst = BURST_SHORT_SLOTS;
+  endfunction
+
+  // Measure an XOFF up to every later TX word of its channel, the control word that closes its burst included.
+  // A TX group seen in a cycle was at the pins in the cycle before, and an RX group is at the pins in the cycle
+  // that makes it.
+  int xoff_latency_of[256];
+
+  function automatic void xoff_word(int c);
+    int latency;
+    if (!sent_xoff[c] || cycle - 1 <= xoff_sent_cycle[c])
+      return;
+    latency = int'(cycle - 1 - xoff_sent_cycle[c]);
+    xoff_latency_of[c] = latency;
+    if (latency > worst_xoff) begin
+      worst_xoff = latency;
+      worst_xoff_chan = c;
+    end
+    if (latency > XOFF_LIMIT)
+      fail($sformatf("TX word of channel %0d %0d cycles after its XOFF at the RX pins", c, latency));
   endfunction
 
   function automatic void tx_data_word(logic [63:0] word);
     int c;
+    tx_slots_since_burst++;
     if (!tx_in_burst) begin
       fail("TX data word outside a burst");
       return;
@@ -944,16 +1288,7 @@ package tb_pkg;
     tx_burst_bytes += 8;
     if (tx_burst_bytes > 256)
       fail($sformatf("TX burst of channel %0d is longer than 256 bytes", c));
-    if (sent_xoff[c] && cycle - 1 > xoff_sent_cycle[c]) begin
-      int latency;
-      latency = int'(cycle - 1 - xoff_sent_cycle[c]);
-      if (latency > worst_xoff) begin
-        worst_xoff = latency;
-        worst_xoff_chan = c;
-      end
-      if (latency > XOFF_LIMIT)
-        fail($sformatf("TX word of channel %0d %0d cycles after its XOFF at the RX pins", c, latency));
-    end
+    xoff_word(c);
   endfunction
 
   function automatic void tx_control_word(logic [63:0] word);
@@ -970,6 +1305,7 @@ package tb_pkg;
     // close the burst
     if (tx_in_burst) begin
       c = tx_chan;
+      xoff_word(c);
       if (word[60]) begin
         int last_valid;
         last_valid = word[59:57] == 3'b000 ? 8 : int'(word[59:57]);
@@ -1002,6 +1338,8 @@ package tb_pkg;
     tx_slot = word[56] ? 0 : (tx_slot + 1) % 16;
     if (word[56])
       tx_calendar_seen = 1;
+    if (tx_calendar_seen && !tx_calendar_resync)
+      first_grants(tx_slot, word[55:40]);
     if (tx_calendar_seen)
       for (int i = 0; i < 16; i++) begin
         int ch;
@@ -1013,8 +1351,10 @@ package tb_pkg;
           late_chunks[ch] = open_pkt[ch] != null ? chunks_of(open_pkt[ch].len) : 0;
           check_open_xoff(ch);
         end
-        if (!xoff && dut_xoff[ch])
+        if (!xoff && dut_xoff[ch]) begin
           xon_cycle[ch] = cycle;
+          last_grant[ch / 64] = cycle;
+        end
         if (!xoff)
           xon_seen_cycle[ch] = cycle;
         dut_xoff[ch] = xoff;
@@ -1027,6 +1367,15 @@ package tb_pkg;
       end
     if (tx_reset_check && word !== 64'h8000_0000_00d6_3dba)
       fail($sformatf("TX control word %h during core reset is not the reset idle word", word));
+
+    // check BurstShort before the next burst opens
+    if (word[62] && cycle > tx_lenient_until) begin
+      burst_short_checks++;
+      if (tx_slots_since_burst < BURST_SHORT_SLOTS)
+        fail($sformatf("TX burst control word of channel %0d only %0d slots after the last, below BurstShort",
+                       word[39:32], tx_slots_since_burst));
+    end
+    tx_slots_since_burst = word[62] ? 0 : tx_slots_since_burst + 1;
 
     // open the next burst
     tx_in_burst = word[62];
@@ -1044,6 +1393,9 @@ package tb_pkg;
         fail($sformatf("TX burst of channel %0d continues no open packet", c));
         tx_open[c] = 1;
       end
+      tx_burst_cycle[c] = cycle - 1;
+      tx_burst_slot[c] = tx_word_slot;
+      tx_burst_offset[c] = tx_bytes[c].size();
     end
   endfunction
 
@@ -1063,6 +1415,7 @@ package tb_pkg;
         logic [63:0] word;
         h = header[7 - 2 * slot -: 2];
         word = data[255 - 64 * slot -: 64];
+        tx_word_slot = slot;
         if (tx_reset_check && h != HDR_CTRL)
           fail("TX data word during core reset");
         if (h == HDR_DATA) begin
@@ -1081,7 +1434,7 @@ package tb_pkg;
     end
     tx_payload_bytes += bytes;
     pending_tx_bytes -= bytes;
-    if (cycle >= tx_window_start && cycle < tx_window_end && pending_tx_bytes > BUSY_BACKLOG) begin
+    if (cycle >= tx_window_start && cycle < tx_window_end && pending_tx_bytes > busy_backlog) begin
       tx_busy_cycles++;
       tx_busy_bytes += bytes;
     end
@@ -1105,6 +1458,44 @@ package tb_pkg;
   localparam int PENDING_CAP = 4;
   longint cipher_hold_until = -1;
   longint cipher_hold_part[4] = '{default: -1};
+
+  // A paced link takes the last pace_tail words of a packet only while another completed packet of its partition
+  // waits, so that the request side always keeps part of a packet handed on. The request side reads a few words
+  // ahead of the link, so the tail must be longer than that. A packet no longer than its tail and the two words
+  // that ready may already permit starts only with another packet waiting behind it. A packet that has waited
+  // PACE_LIMIT_CYCLES since its EOP is taken anyway, to keep within REQUEST_CYCLES.
+  bit cipher_pace[4];
+  int pace_tail = 16;
+  localparam int PACE_SEEN_CYCLES = 20;
+  localparam int PACE_LIMIT_CYCLES = 800;
+
+  function automatic bit pace_next(int part, int current, int need);
+    int waiting;
+    longint oldest;
+    waiting = 0;
+    oldest = cycle;
+    for (int c = 64 * part; c < 64 * part + 64; c++)
+      foreach (exp_q[c][i])
+        if (exp_q[c][i].closed && !exp_q[c][i].requested && !exp_q[c][i].must_drop
+            && cycle - exp_q[c][i].close_cycle >= PACE_SEEN_CYCLES) begin
+          if (exp_q[c][i].close_cycle < oldest)
+            oldest = exp_q[c][i].close_cycle;
+          if (exp_q[c][i].id != current)
+            waiting++;
+        end
+    return waiting >= need || cycle - oldest >= PACE_LIMIT_CYCLES;
+  endfunction
+
+  function automatic int pace_start_need(int part);
+    packet oldest;
+    oldest = null;
+    for (int c = 64 * part; c < 64 * part + 64; c++)
+      foreach (exp_q[c][i])
+        if (exp_q[c][i].closed && !exp_q[c][i].requested && !exp_q[c][i].must_drop)
+          if (oldest == null || exp_q[c][i].close_cycle < oldest.close_cycle)
+            oldest = exp_q[c][i];
+    return oldest != null && (oldest.len + 31) / 32 <= pace_tail + 2 ? 2 : 1;
+  endfunction
 
   // Record the last cycle in which a channel may have been at its pending cap. The bench counts the packets that
   // the far end has closed and not yet received back, which the partition counts later and releases earlier, and
@@ -1280,15 +1671,17 @@ package tb_pkg;
       part_long[p] = 0;
       part_bursts[p] = 0;
       part_error_drops[p] = 0;
-      part_abort_low[p] = 0;
-      part_abort_high[p] = 0;
     end
+    rx_reference_restart(1);
+    first_grants_begin(1);
   endfunction
 
   function automatic void core_reset_end();
     core_in_reset = 0;
     may_drop_until = cycle + 16;
     tx_lenient_until = cycle + 10;
+    rx_reference_restart(0);
+    first_grants_begin(0);
   endfunction
 
   // Check the scoreboard at the end: every packet that had to arrive has arrived.

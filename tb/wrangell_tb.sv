@@ -209,6 +209,120 @@ module wrangell_tb;
     end
   end
 
+  // XON grant bounds, judged on our TX calendar wherever the specification's conditions hold for a partition.
+  // grant_broken is the last cycle in which a condition failed, and grant_capped the last in which a channel of
+  // the partition may have been at its pending cap, whose grant may not show on the calendar. A late request
+  // shows only REQUEST_CYCLES after its packet's EOP, so a gap is judged that much after it has grown past its
+  // bound.
+  localparam int GRANT_SCAN_CYCLES = 16;
+  localparam int GRANT_GAP_LIMIT = GRANT_GAP_CYCLES + CALENDAR_SPREAD;
+  localparam int XON_WAIT_LIMIT = XON_WAIT_CYCLES + CALENDAR_DELAY;
+  longint grant_broken[4];
+  longint grant_capped[4];
+  longint grant_seen[4];
+  bit gap_pending[4];
+  longint gap_from[4];
+  longint gap_found[4];
+  int gap_chan[4];
+  longint gap_judged[4] = '{default: -1};
+  int grant_gaps[4];
+  longint longest_gap[4];
+  bit wait_reported[256];
+
+  // A channel waits from the later of its XOFF on our calendar, its last packet at the far end and its fall
+  // below the pending cap.
+  function automatic longint wait_start(int chan);
+    longint start;
+    start = dut_xoff_cycle[chan];
+    if (near_cap_cycle[chan] > start)
+      start = near_cap_cycle[chan];
+    if (last_activity[chan] > start)
+      start = last_activity[chan];
+    return start;
+  endfunction
+
+  function automatic bit below_cap(int chan);
+    int count;
+    count = 0;
+    foreach (exp_q[chan][i])
+      if (exp_q[chan][i].closed && !exp_q[chan][i].delivered)
+        count += exp_q[chan][i].must_drop || exp_q[chan][i].may_drop ? PENDING_CAP : 1;
+    return count < PENDING_CAP;
+  endfunction
+
+  function automatic bit waiting(int chan);
+    return dut_xoff[chan] && open_pkt[chan] == null && below_cap(chan);
+  endfunction
+
+  function automatic void grant_conditions(int part);
+    for (int c = 64 * part; c < 64 * part + 64; c++) begin
+      if (core_in_reset || !core_reset_taken || cycle <= tx_lenient_until || sent_xoff[c])
+        grant_broken[part] = cycle;
+      if (near_cap_cycle[c] > grant_capped[part])
+        grant_capped[part] = near_cap_cycle[c];
+      if (!below_cap(c))
+        grant_capped[part] = cycle;
+      if (open_pkt[c] != null)
+        if (open_pkt[c].started && cycle - open_pkt[c].sop_cycle > FAR_PACKET_CYCLES)
+          grant_broken[part] = cycle;
+      foreach (exp_q[c][i])
+        if (exp_q[c][i].closed && !exp_q[c][i].requested && !exp_q[c][i].must_drop && !exp_q[c][i].may_drop
+            && cycle - exp_q[c][i].close_cycle > REQUEST_CYCLES)
+          grant_broken[part] = cycle;
+    end
+  endfunction
+
+  function automatic void check_grants(int part);
+    longint since;
+    grant_conditions(part);
+
+    // count the gaps that fell wholly under the conditions
+    if (last_grant[part] != grant_seen[part]) begin
+      if (grant_seen[part] > 0 && grant_broken[part] < grant_seen[part] - GRANT_GAP_CYCLES
+          && grant_capped[part] < grant_seen[part]) begin
+        grant_gaps[part]++;
+        if (last_grant[part] - grant_seen[part] > longest_gap[part])
+          longest_gap[part] = last_grant[part] - grant_seen[part];
+      end
+      grant_seen[part] = last_grant[part];
+    end
+
+    // a gap past its bound with a channel waiting throughout
+    since = last_grant[part];
+    if (!gap_pending[part] && since != gap_judged[part] && cycle - since > GRANT_GAP_LIMIT
+        && grant_broken[part] < since - GRANT_GAP_CYCLES && grant_capped[part] < since)
+      for (int c = 64 * part; c < 64 * part + 64; c++)
+        if (waiting(c) && wait_start(c) <= since) begin
+          gap_pending[part] = 1;
+          gap_from[part] = since;
+          gap_found[part] = cycle;
+          gap_chan[part] = c;
+          break;
+        end
+    if (gap_pending[part] && cycle - gap_found[part] > REQUEST_CYCLES + GRANT_SCAN_CYCLES) begin
+      gap_pending[part] = 0;
+      gap_judged[part] = gap_from[part];
+      if (grant_broken[part] < gap_from[part] - GRANT_GAP_CYCLES && grant_capped[part] < gap_from[part])
+        fail($sformatf("partition %0d granted no XON on our TX calendar from cycle %0d for more than %0d cycles while channel %0d waited",
+                       part, gap_from[part], GRANT_GAP_LIMIT, gap_chan[part]));
+    end
+
+    // the wait of each channel, decided once a late request would have shown
+    for (int c = 64 * part; c < 64 * part + 64; c++)
+      if (!wait_reported[c] && cycle - wait_start(c) > XON_WAIT_LIMIT + REQUEST_CYCLES && waiting(c)
+          && grant_broken[part] < wait_start(c) - GRANT_GAP_CYCLES) begin
+        wait_reported[c] = 1;
+        fail($sformatf("channel %0d has waited %0d cycles for XON on our TX calendar", c, cycle - wait_start(c)));
+      end
+  endfunction
+
+  initial
+    forever begin
+      cycles(GRANT_SCAN_CYCLES);
+      for (int p = 0; p < 4; p++)
+        check_grants(p);
+    end
+
   task automatic axi_cycles(int count);
     repeat (count) @(posedge tb_pkg::aclk);
   endtask
@@ -300,14 +414,18 @@ module wrangell_tb;
   task automatic drain(int quiet_limit);
     longint last;
     last = cycle;
-    while (undelivered() > 0 && (cycle - last_delivery < quiet_limit || start_q.size() > 0) && cycle - last < 30000)
+
+    // Count the quiet time from the start of the drain at the earliest, because a run may release held traffic
+    // just before it, long after the last delivery.
+    while (undelivered() > 0 && (cycle - (last_delivery > last ? last_delivery : last) < quiet_limit || start_q.size() > 0)
+           && cycle - last < 30000)
       cycles(64);
 
     // Packets that may be dropped can still be on their way, so wait until every partition is idle as well.
     forever begin
       bit idle;
       partitions_idle(idle);
-      if (idle || cycle - last_delivery >= quiet_limit || cycle - last >= 30000)
+      if (idle || cycle - (last_delivery > last ? last_delivery : last) >= quiet_limit || cycle - last >= 30000)
         break;
       cycles(64);
     end
@@ -330,13 +448,23 @@ module wrangell_tb;
       fail($sformatf("%s reads %0d, expected %0d", what, data, value));
   endtask
 
+  task automatic expect_drops(input logic [15:0] addr, input int expected, input int space, input string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (int'(data) > expected || int'(data) < expected - space)
+      fail($sformatf("%s reads %0d, expected %0d%s", what, data, expected,
+                     space > 0 ? $sformatf(" less up to %0d drops for space", space) : ""));
+  endtask
+
   // Compare the counters with what the bench saw since the last core reset.
   bit overruns_allowed;
-  bit malformed_allowed;
 
   task automatic check_counters();
     logic [31:0] data;
     int retries;
+    int aborts[4];
+    int malformed[4];
+    int space[4];
     retries = 0;
     if (!overruns_allowed)
       expect_reg(REG_RX_OVERRUNS, 0, "RX_OVERRUNS");
@@ -352,21 +480,19 @@ module wrangell_tb;
       expect_reg(part_addr(p, PART_CRSP_TAG_CHANGES), part_tag_changes[p], $sformatf("CRSP_TAG_CHANGES of partition %0d", p));
       expect_reg(part_addr(p, PART_OUT_PACKETS), part_delivered[p], $sformatf("OUT_PACKETS of partition %0d", p));
       expect_reg(part_addr(p, PART_OUT_BURSTS), part_bursts[p], $sformatf("OUT_BURSTS of partition %0d", p));
-      expect_reg(part_addr(p, PART_IN_LONG_DROPS), part_long[p], $sformatf("IN_LONG_DROPS of partition %0d", p));
-      expect_reg(part_addr(p, PART_IN_ERROR_DROPS), part_error_drops[p], $sformatf("IN_ERROR_DROPS of partition %0d", p));
-      if (!malformed_allowed)
-        expect_reg(part_addr(p, PART_IN_MALFORMED), 0, $sformatf("IN_MALFORMED of partition %0d", p));
-      if (!overruns_allowed) begin
-        read_reg(part_addr(p, PART_IN_ABORT_DROPS), data);
-        if (part_abort_high[p] > 0)
-          note($sformatf("IN_ABORT_DROPS of partition %0d reads %0d, within %0d to %0d", p, data, part_abort_low[p],
-                         part_abort_high[p]));
-        if (data < part_abort_low[p] || data > part_abort_high[p])
-          fail($sformatf("IN_ABORT_DROPS of partition %0d reads %0d, expected %0d to %0d", p, data, part_abort_low[p],
-                         part_abort_high[p]));
-      end
-      if (!space_risk_seen[p])
-        expect_reg(part_addr(p, PART_IN_SPACE_DROPS), 0, $sformatf("IN_SPACE_DROPS of partition %0d", p));
+      read_reg(part_addr(p, PART_IN_SPACE_DROPS), data);
+      space[p] = data;
+      if (!space_risk_seen[p] && space[p] != 0)
+        fail($sformatf("IN_SPACE_DROPS of partition %0d reads %0d, expected 0", p, space[p]));
+
+      // A packet dropped for space first is not counted again when it grows too long or ends in a failed burst.
+      expect_drops(part_addr(p, PART_IN_LONG_DROPS), part_long[p], space[p], $sformatf("IN_LONG_DROPS of partition %0d", p));
+      expect_drops(part_addr(p, PART_IN_ERROR_DROPS), part_error_drops[p], space[p],
+                   $sformatf("IN_ERROR_DROPS of partition %0d", p));
+      read_reg(part_addr(p, PART_IN_ABORT_DROPS), data);
+      aborts[p] = data;
+      read_reg(part_addr(p, PART_IN_MALFORMED), data);
+      malformed[p] = data;
       expect_reg(part_addr(p, PART_STATUS), PART_STATUS_IDLE, $sformatf("STATUS of partition %0d after the drain", p));
       read_reg(part_addr(p, PART_CONFIG), data);
       if (data[1:0] != p || data[13:8] < 16 || data[13:8] > 48)
@@ -374,6 +500,7 @@ module wrangell_tb;
       read_reg(part_addr(p, PART_OUT_RETRIES), data);
       retries += data;
     end
+    judge_rx_reference(aborts, malformed, space, overruns_allowed);
     expect_reg(REG_TX_RETRIES, retries, "TX_RETRIES, the sum of the partitions' OUT_RETRIES");
     if (xoff_events == 0) begin
       expect_reg(REG_TX_RETRIES, 0, "TX_RETRIES without XOFF");
@@ -414,6 +541,9 @@ module wrangell_tb;
     final_checks();
     if (open_xoff_checks > 0)
       note($sformatf("%0d XOFFs of channels with a packet open were judged against the pending cap", open_xoff_checks));
+    note($sformatf("XON grant gaps judged per partition %0d/%0d/%0d/%0d, longest %0d/%0d/%0d/%0d cycles", grant_gaps[0],
+                   grant_gaps[1], grant_gaps[2], grant_gaps[3], longest_gap[0], longest_gap[1], longest_gap[2],
+                   longest_gap[3]));
     if (xoff_events > 0)
       $display("FIGURE xoff_cycles %0d", worst_xoff < 0 ? 0 : worst_xoff);
     $display("FIGURE cycles %0d", cycle);
@@ -487,6 +617,70 @@ module wrangell_tb;
       fail($sformatf("TX had bursts waiting in only %0d cycles of the window", tx_busy_cycles));
     $display("FIGURE rx_gbps %0.1f", rx_gbps);
     $display("FIGURE tx_gbps %0.1f", tx_gbps);
+  endtask
+
+  // one_partition: the workload's mix on the 64 channels of partition 3 alone
+  localparam int LINE_RATE_GBPS = 200;
+
+  task automatic run_one_partition();
+    longint load_end;
+    longint rx_start_bytes;
+    longint window_start;
+    longint window_cycles;
+    real rx_gbps;
+    real tx_gbps;
+    expand_fixed = 32;
+    interleave = 1;
+    max_open = 4;
+    cipher_ready_percent = 95;
+    cipher_latency_spread = 100;
+    set_some_handles(4);
+
+    // Count TX cycles with a quarter of the workload's backlog waiting, its share per partition, because the
+    // partition's 16 tags hold only about 6 KB of the mix.
+    busy_backlog = 1024;
+
+    // Keep three packets queued on each channel, so that a channel in XON never waits for the next feed.
+    note("one_partition: the 7:4:1 mix on channels 192 to 255 at the full PHY rate");
+    load_end = cycle + 3000;
+    fork
+      while (cycle < load_end) begin
+        int queued[256];
+        foreach (start_q[i])
+          queued[start_q[i].chan]++;
+        for (int c = 192; c < 256; c++)
+          for (; queued[c] < 3; queued[c]++) begin
+            queue_packet(c, mix_size());
+            start_q[start_q.size() - 1].filler = 1;
+          end
+        cycles(4);
+      end
+      begin
+        cycles(1000);
+        window_start = cycle;
+        rx_start_bytes = rx_payload_bytes;
+        tx_window_start = cycle;
+        tx_window_end = cycle + 2000;
+        cycles(2000);
+        window_cycles = cycle - window_start;
+        rx_gbps = real'(rx_payload_bytes - rx_start_bytes) * 8.0 / (real'(window_cycles) * period_ns);
+      end
+    join
+    withdraw_filler();
+    note("one_partition: traffic stopped, draining");
+    drain(3000);
+    tx_gbps = tx_busy_cycles > 0 ? real'(tx_busy_bytes) * 8.0 / (real'(tx_busy_cycles) * period_ns) : 0.0;
+    note($sformatf("one_partition: RX over %0d cycles, TX over %0d cycles with bursts waiting", window_cycles,
+                   tx_busy_cycles));
+    // Report the rates, which the sign-off's goals judge, as the workload run does
+    if (tx_busy_cycles < 2000)
+      note($sformatf("one_partition: TX had bursts waiting in only %0d cycles of the window", tx_busy_cycles));
+    if (rx_gbps < LINE_RATE_GBPS)
+      note($sformatf("one_partition: %0.1f Gb/s on RX, below the line rate", rx_gbps));
+    if (tx_gbps < LINE_RATE_GBPS)
+      note($sformatf("one_partition: %0.1f Gb/s on TX with bursts waiting, below the line rate", tx_gbps));
+    $display("FIGURE rx_one_partition_gbps %0.1f", rx_gbps);
+    $display("FIGURE tx_one_partition_gbps %0.1f", tx_gbps);
   endtask
 
   // xoff: XOFF against bursts at the merge, and one channel held in XOFF for long
@@ -594,47 +788,142 @@ module wrangell_tb;
     join
     feed_stop = 0;
 
-    // Hold every channel of two partitions in XOFF with one packet offered on each, until held packets take all
-    // of their tags, while the other two partitions' channels stay XON. Each held packet is then the oldest of
-    // its channel, whose view egress checks before a burst, and once every view shows the XOFF the merge must
-    // discard nothing. Then half of the held channels are released and fed, so that tags are allocated to XON
-    // channels beside tags still held for XOFF ones.
+    // Turn every channel of two partitions to XOFF after some of their packets have been requested and while
+    // more wait for the request side, and let the other two partitions' channels stay XON. The requested packets
+    // then hold tags for channels in XOFF, the waiting ones must fit the shared pool, and once every view shows
+    // the XOFF the merge must discard nothing. Then half of the held channels are released and fed, so that tags
+    // are allocated to XON channels beside tags still held for XOFF ones.
     drain(2000);
     for (int pair = 0; pair < 2; pair++)
       hold_partitions(2 * pair);
     rate_valid = 32;
   endtask
 
+  // The shared pool of the pending buffer (Wrangell-ILKN Specification, section Cipher requests)
+  localparam int SHARED_CHUNKS = 27;
+  localparam int SHARED_TAGS = 12;
+  localparam int HOLD_OWN_REQUESTS = 6;
+  localparam int HOLD_WAITING_CHUNKS = 36;
+  localparam int HOLD_WINDOW = 1000;
+
+  // Pending chunks that a partition's completed and not yet requested packets will reserve
+  function automatic int waiting_reservations(int part);
+    int chunks;
+    chunks = 0;
+    for (int c = 64 * part; c < 64 * part + 64; c++)
+      foreach (exp_q[c][i])
+        if (exp_q[c][i].closed && !exp_q[c][i].requested && !exp_q[c][i].must_drop && !exp_q[c][i].may_drop)
+          chunks += (exp_q[c][i].len + 64 + 255) / 256 > 9 ? 9 : (exp_q[c][i].len + 64 + 255) / 256;
+    return chunks;
+  endfunction
+
+  function automatic bit far_end_open(int chan_base, int chan_count);
+    for (int c = chan_base; c < chan_base + chan_count; c++)
+      if (open_pkt[c] != null)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic hold_partitions(int first);
     logic [31:0] discards_before;
     logic [31:0] discards_after;
     logic [31:0] status;
     int base;
+    int latency_min;
+    int latency_spread;
+    int requests_before[2];
+    int own_tags[2];
+    int own_chunks[2];
+    int pool_tags[2];
+    int pool_chunks[2];
+    bit pool_failed;
     base = 64 * first;
-    note($sformatf("xoff: holding every channel of partitions %0d and %0d in XOFF with one packet on each", first,
+    latency_min = cipher_latency_min;
+    latency_spread = cipher_latency_spread;
+
+    // Offer one 600-byte packet on every channel, with returns 1,500 to 2,000 cycles after the request, so that
+    // the packets requested before the XOFF still hold their tags when it comes and return during it.
+    note($sformatf("xoff: one 600-byte packet on every channel of partitions %0d and %0d, returns held back", first,
                    first + 1));
+    cipher_latency_min = 1500;
+    cipher_latency_spread = 500;
+    for (int i = 0; i < 2; i++)
+      requests_before[i] = part_requests[first + i];
     for (int c = base; c < base + 128; c++) begin
-      fe_xoff[c] = 1;
       queue_packet(c, 600);
       start_q[start_q.size() - 1].filler = 1;
     end
+    for (int waited = 0; waited < 2000 && (part_requests[first] - requests_before[0] < HOLD_OWN_REQUESTS
+                                           || part_requests[first + 1] - requests_before[1] < HOLD_OWN_REQUESTS);
+         waited += 16)
+      cycles(16);
+
+    // Hold the request side and offer a 1,500-byte packet on every channel, until the completed packets that
+    // wait would reserve more than the shared pool holds.
+    cipher_hold_part[first] = longint'(1) << 60;
+    cipher_hold_part[first + 1] = longint'(1) << 60;
+    for (int c = base; c < base + 128; c++) begin
+      queue_packet(c, 1500);
+      start_q[start_q.size() - 1].filler = 1;
+    end
+    for (int waited = 0; waited < 1500 && (waiting_reservations(first) < HOLD_WAITING_CHUNKS
+                                           || waiting_reservations(first + 1) < HOLD_WAITING_CHUNKS);
+         waited += 16)
+      cycles(16);
+    withdraw_filler();
+    for (int waited = 0; waited < 1000 && far_end_open(base, 128); waited += 16)
+      cycles(16);
+
+    // Turn all 128 channels to XOFF while the far end sends nothing on them. With the request side held, what
+    // the partition holds once every view shows the XOFF was committed before it, or counts against the pool.
+    note($sformatf("xoff: every channel of partitions %0d and %0d to XOFF, %0d and %0d packets requested", first,
+                   first + 1, part_requests[first] - requests_before[0], part_requests[first + 1] - requests_before[1]));
+    for (int c = base; c < base + 128; c++)
+      fe_xoff[c] = 1;
     xoff_events++;
     send_calendar_now();
-    cycles(300);
-    read_reg(REG_TX_DISCARDS, discards_before);
-    for (int p = first; p < first + 2; p++) begin
-      status = 0;
-      for (int waited = 0; waited < 6000 && status[21:16] < 16; waited += 100) begin
-        cycles(100);
-        read_reg(part_addr(p, PART_STATUS), status);
-      end
-      if (status[21:16] < 16)
-        fail($sformatf("partition %0d holds only %0d tags after 6,000 cycles of XOFF", p, status[21:16]));
+    cipher_latency_min = latency_min;
+    cipher_latency_spread = latency_spread;
+    cycles(100);
+    for (int i = 0; i < 2; i++) begin
+      read_reg(part_addr(first + i, PART_STATUS), status);
+      own_tags[i] = status[21:16];
+      own_chunks[i] = 64 - status[14:8];
+      pool_tags[i] = 0;
+      pool_chunks[i] = 0;
+      note($sformatf("xoff: partition %0d holds %0d tags and %0d pending chunks, and its waiting packets would reserve %0d chunks",
+                     first + i, own_tags[i], own_chunks[i], waiting_reservations(first + i)));
     end
-    cycles(300);
+    cipher_hold_part[first] = -1;
+    cipher_hold_part[first + 1] = -1;
+
+    // The waiting packets are committed while their views show XOFF, so they may add at most SHARED_TAGS tags
+    // and SHARED_CHUNKS chunks. Egress must start no burst of the returns, so the merge discards nothing.
+    pool_failed = 0;
+    cycles(200);
+    read_reg(REG_TX_DISCARDS, discards_before);
+    for (int step = 0; step < HOLD_WINDOW / 100; step++) begin
+      cycles(100);
+      for (int i = 0; i < 2; i++) begin
+        int tags;
+        int chunks;
+        read_reg(part_addr(first + i, PART_STATUS), status);
+        tags = int'(status[21:16]) - own_tags[i];
+        chunks = 64 - int'(status[14:8]) - own_chunks[i];
+        if (tags > pool_tags[i])
+          pool_tags[i] = tags;
+        if (chunks > pool_chunks[i])
+          pool_chunks[i] = chunks;
+        if ((tags > SHARED_TAGS || chunks > SHARED_CHUNKS) && !pool_failed) begin
+          pool_failed = 1;
+          fail($sformatf("partition %0d took %0d tags and %0d pending chunks for channels in XOFF, beyond the shared pool of %0d and %0d",
+                         first + i, tags, chunks, SHARED_TAGS, SHARED_CHUNKS));
+        end
+      end
+    end
     read_reg(REG_TX_DISCARDS, discards_after);
-    note($sformatf("xoff: partitions %0d and %0d hold all their tags, and the merge discarded %0d bursts meanwhile",
-                   first, first + 1, discards_after - discards_before));
+    note($sformatf("xoff: in XOFF the partitions took up to %0d and %0d tags and %0d and %0d pending chunks more, and the merge discarded %0d bursts",
+                   pool_tags[0], pool_tags[1], pool_chunks[0], pool_chunks[1], discards_after - discards_before));
     if (discards_after != discards_before)
       fail($sformatf("the merge discarded %0d bursts while every channel of partitions %0d and %0d had been in XOFF for 300 cycles",
                      discards_after - discards_before, first, first + 1));
@@ -683,7 +972,6 @@ module wrangell_tb;
     cipher_long_every = 23;
     cipher_change_every = 31;
     cipher_stray_every = 37;
-    malformed_allowed = 1;
     set_some_handles(2);
     watched = 200;
     fe_xoff[watched] = 1;
@@ -792,9 +1080,6 @@ module wrangell_tb;
     max_open = 4;
     set_some_handles(2);
     chan = 64 * 2 + 5;
-
-    // Words of bursts cut by a core reset can count as malformed in a partition, so IN_MALFORMED is not judged here.
-    malformed_allowed = 1;
 
     // Hold channel 1 in XOFF at our TX with packets queued, so that it is at its pending cap when the core reset
     // comes. Admission grants it among the first after the reset, and its packets must then arrive.
@@ -964,6 +1249,7 @@ module wrangell_tb;
     // Partition 1 alone takes 1,500-byte packets at the full PHY rate, so that a handle write waits for a free
     // cycle there and can still be running in the core when the slave leaves its reset.
     note("reset_axi: resets of 8 ns at later points of a handle write to a busy partition");
+    chan = 64 + 33;
     fork
       feed_until(cycle + 40000, 64, 64, 1500);
       begin
@@ -1000,6 +1286,85 @@ module wrangell_tb;
     feed_stop = 0;
     note("reset_axi: draining");
     drain(3000);
+    reset_axi_core_busy();
+  endtask
+
+  // Hold a handle write in partition 1 behind a spine word in every cycle, from 88-byte packets on one channel at
+  // the full PHY rate, reset the slave while the write waits there, and read the handle in the first cycle after
+  // the reset. The slave must keep the read from the core side until the write has finished, so the read gives the
+  // old or the new value, and a read after the stream the same one.
+  localparam int STREAM_PACKETS = 30;
+
+  task automatic reset_axi_core_busy();
+    int stream;
+    int chan;
+    packet first_packet;
+    packet last_packet;
+    logic [31:0] first;
+    logic [31:0] later;
+    logic [1:0] resp;
+    longint reset_end;
+    string order;
+    int skip[$];
+    expand_fixed = 0;
+    interleave = 0;
+    max_open = 1;
+    rate_valid = 32;
+    pick_xon(1, skip, stream);
+    if (stream < 0)
+      return;
+    chan = stream == 64 ? 65 : 64;
+    set_handle(chan, 16'h1357);
+    note($sformatf("reset_axi: 88-byte packets on channel %0d at the full PHY rate, an AXI reset during a handle write of channel %0d",
+                   stream, chan));
+    for (int i = 0; i < STREAM_PACKETS; i++) begin
+      queue_packet(stream, 88);
+      if (i == 0)
+        first_packet = start_q[start_q.size() - 1];
+      last_packet = start_q[start_q.size() - 1];
+    end
+    while (!first_packet.started)
+      cycles(1);
+    cycles(10);
+    fork
+      begin
+        handle_write_begin(chan, 16'h2468);
+        axi_write(handle_addr(chan), 32'h2468, resp);
+      end
+      begin
+        wait (axi_awready === 1'b1);
+        axi_cycles(4);
+        #0.3;
+        axi_aresetn = 0;
+        axi_abandon = 1;
+        #8.0;
+        axi_aresetn = 1;
+      end
+    join
+    axi_abandon = 0;
+    axi_idle();
+    reset_end = cycle;
+    axi_read(handle_addr(chan), first, resp);
+    order = last_packet.closed ? "after" : "before";
+    note($sformatf("reset_axi: the read after the reset answered %0d cycles after it, %s the last packet of the stream closed",
+                   cycle - reset_end, order));
+    if (resp !== RESP_OKAY || (first !== 32'h1357 && first !== 32'h2468))
+      fail($sformatf("handle read in the first cycle after the AXI reset gave %h (%b), expected 1357 or 2468", first, resp));
+    withdraw_filler();
+    for (int i = start_q.size() - 1; i >= 0; i--)
+      if (start_q[i].chan == stream)
+        start_q.delete(i);
+    while (open_list.size() > 0)
+      cycles(1);
+    cycles(100);
+    axi_read(handle_addr(chan), later, resp);
+    if (resp !== RESP_OKAY || later !== first)
+      fail($sformatf("handle read after the stream gave %h (%b), but the read in the first cycle after the AXI reset gave %h",
+                     later, resp, first));
+    handle_write_end(chan, first == 32'h2468);
+    handle_pending[chan] = -1;
+    drain(3000);
+    expand_fixed = -1;
   endtask
 
   // interleave: 1,500-byte packets over all 64 channels of one partition, and same-channel gaps of 1 to 3
@@ -1082,6 +1447,24 @@ module wrangell_tb;
     drain(3000);
   endtask
 
+  // short_return: returns whose last burst has 1 to 32 bytes, which the framer must pad to BurstShort
+  task automatic run_short_return();
+    expand_fixed = -1;
+    return_short = 32;
+    interleave = 0;
+    max_open = 1;
+    rate_valid = 16;
+    set_some_handles(1);
+    note("short_return: packets of 8 to 40 bytes returned as 1 to 32 bytes, over all channels");
+    feed_until(cycle + 1200, 0, 256, 8, 32);
+    note("short_return: packets of 256 to 300 bytes returned as 257 to 288 bytes");
+    feed_until(cycle + 800, 0, 256, 256, 44);
+    drain(3000);
+    note($sformatf("short_return: %0d TX burst control words checked against BurstShort", burst_short_checks));
+    return_short = 0;
+    rate_valid = 32;
+  endtask
+
   // admission: 2,048-byte packets opening on every channel of an empty partition
   task automatic run_admission();
     expand_fixed = -1;
@@ -1100,6 +1483,107 @@ module wrangell_tb;
       cycles(100);
     wait (fill_done);
     drain(4000);
+    hold_pending_chunk(2);
+  endtask
+
+  // Wait for a channel of the partition that admission has in XON and the far end does not hold, other than those
+  // given.
+  task automatic pick_xon(input int part, input int skip[$], output int chan);
+    chan = -1;
+    for (int waited = 0; waited < 8000 && chan < 0; waited++) begin
+      for (int c = 64 * part; c < 64 * part + 64 && chan < 0; c++)
+        if (!dut_xoff[c] && !fe_xoff[c] && !(c inside {skip}))
+          chan = c;
+      if (chan < 0)
+        cycles(1);
+    end
+    if (chan < 0)
+      fail($sformatf("no channel of partition %0d in XON for 8,000 cycles", part));
+  endtask
+
+  task automatic wait_returns(int part, int count);
+    for (int waited = 0; waited < 8000 && part_returns[part] < count; waited++)
+      cycles(1);
+    if (part_returns[part] < count)
+      fail($sformatf("cluster %0d returned %0d packets, not %0d, in 8,000 cycles", part, part_returns[part], count));
+    cycles(40);
+  endtask
+
+  // Start one packet on a channel in XON. A channel can lose XON before the far end starts the packet, which then
+  // goes to another channel.
+  task automatic start_one(input int part, input int skip[$], input int len, output packet p);
+    int chan;
+    p = null;
+    for (int attempt = 0; attempt < 20 && p == null; attempt++) begin
+      pick_xon(part, skip, chan);
+      if (chan < 0)
+        return;
+      p = make_packet(chan, len);
+      start_q.push_back(p);
+      for (int waited = 0; waited < 200 && !p.started; waited++)
+        cycles(1);
+      if (!p.started) begin
+        foreach (start_q[i])
+          if (start_q[i] == p) begin
+            start_q.delete(i);
+            break;
+          end
+        p = null;
+      end
+    end
+    if (p == null)
+      fail($sformatf("no packet of partition %0d started in 20 attempts", part));
+  endtask
+
+  // Send one packet and wait until it has left and its chunks have been walked.
+  task automatic send_one(int part, int skip[$], int len);
+    packet p;
+    start_one(part, skip, len, p);
+    if (p == null)
+      return;
+    for (int waited = 0; waited < 4000 && !p.delivered; waited++)
+      cycles(1);
+    if (!p.delivered)
+      fail($sformatf("packet %0d of channel %0d was not delivered in 4,000 cycles", p.id, p.chan));
+    cycles(40);
+  endtask
+
+  // Keep chunk 37 of an idle partition's pending buffer held while walks end on it. The allocator takes the lowest
+  // free chunk of each parity in turn, so four held returns of 9 chunks take chunks 0 to 35, a return of 2 chunks
+  // then links 36 to 37, and every later return of one chunk in 36 ends its walk on that link. A return held in
+  // XOFF takes 37, and the one-chunk returns after it must not be given 37 as well. Each long packet is held only
+  // once it has been requested, so that it takes its channel's own place rather than the shared pool.
+  task automatic hold_pending_chunk(int part);
+    int held[$];
+    packet p;
+    int returns;
+    note($sformatf("admission: chunk 37 of partition %0d's pending buffer held while walks end next to it", part));
+    expand_fixed = 64;
+    interleave = 0;
+    max_open = 1;
+    returns = part_returns[part];
+    for (int i = 0; i < 5; i++) begin
+      if (i == 4) begin
+        wait_returns(part, returns + 4);
+        send_one(part, held, 300);
+        send_one(part, held, 100);
+      end
+      start_one(part, held, i < 4 ? 2048 : 100, p);
+      if (p == null)
+        return;
+      held.push_back(p.chan);
+      for (int waited = 0; waited < 2000 && i < 4 && !p.requested; waited++)
+        cycles(1);
+      set_far_xoff(p.chan, 1);
+    end
+    wait_returns(part, returns + 7);
+    send_one(part, held, 100);
+    send_one(part, held, 100);
+    foreach (held[i])
+      set_far_xoff(held[i], 0);
+    note("admission: held returns released, draining");
+    drain(3000);
+    expand_fixed = -1;
   endtask
 
   // Hold a partition's request side so that completed 256-byte packets fill its reassembly buffer from the lowest
@@ -1185,6 +1669,641 @@ module wrangell_tb;
     read_reg(REG_TX_RETRIES, retries);
     if (retries == 0)
       fail("no XOFF pulse met a burst at the merge, so nothing was replayed");
+    sweep_calendar_lanes();
+  endtask
+
+  // Bring the calendar slot of every block into each of the four lanes of a word group, with every channel in XON
+  // at the far end, and send one 32-byte packet on every channel in each position, all of which must leave while
+  // the slots stay in their lanes. A burst of four data words keeps each slot in its lane, and an 8-byte packet
+  // moves every slot on by one lane. The far end sends these packets whatever our calendar shows, because
+  // admission grants only a few channels at a time, and each takes one chunk of a buffer of 64.
+  localparam int LANE_LIMIT = 3000;
+
+  task automatic sweep_calendar_lanes();
+    packet sent[$];
+    int missing;
+    expand_fixed = 0;
+    interleave = 0;
+    max_open = 1;
+    rate_valid = 32;
+    far_end_ignores_xoff = 1;
+    for (int shift = 0; shift < 4; shift++) begin
+      queue_packet(shift, 8);
+      while (start_q.size() > 0 || open_list.size() > 0)
+        cycles(1);
+      cycles(20);
+      note($sformatf("replay: one 32-byte packet on every channel, calendar slots moved on by %0d lanes", shift + 1));
+      sent.delete();
+      for (int i = 0; i < 256; i++) begin
+        queue_packet(64 * (i % 4) + i / 4, 32);
+        sent.push_back(start_q[start_q.size() - 1]);
+      end
+      for (int waited = 0; waited < LANE_LIMIT && sent.size() > 0; waited++) begin
+        cycles(1);
+        while (sent.size() > 0 && sent[0].delivered)
+          void'(sent.pop_front());
+      end
+      missing = 0;
+      foreach (sent[i])
+        if (!sent[i].delivered) begin
+          missing++;
+          if (missing <= 4)
+            fail($sformatf("packet %0d of channel %0d was not sent in %0d cycles with every channel in XON",
+                           sent[i].id, sent[i].chan, LANE_LIMIT));
+        end
+      if (missing > 4)
+        fail($sformatf("%0d packets in all were not sent", missing));
+    end
+    far_end_ignores_xoff = 0;
+    drain(3000);
+    expand_fixed = -1;
+  endtask
+
+  // two_xoff: two channels of partition 1 held in XOFF at once with 2,048-byte packets while the others flow
+  localparam int TWO_XOFF_WINDOW = 1000;
+
+  function automatic int long_in_flight(int chan);
+    int count;
+    count = 0;
+    foreach (exp_q[chan][i])
+      if (exp_q[chan][i].requested && !exp_q[chan][i].delivered && exp_q[chan][i].len == 2048)
+        count++;
+    return count;
+  endfunction
+
+  // Count the packets of partition 1's other channels that have newly waited longer than REQUEST_CYCLES for their
+  // request on their channel's own place, that is since their EOP or the delivery of their channel's packet
+  // before them, whichever is later, with none of their channel's packets between request and TX.
+  function automatic int late_requests(int held[$], longint since, ref bit late_seen[int], ref longint longest);
+    int late;
+    late = 0;
+    for (int c = 64; c < 128; c++) begin
+      bit busy;
+      if (c == held[0] || c == held[1])
+        continue;
+      busy = 0;
+      foreach (exp_q[c][i])
+        if (exp_q[c][i].requested && !exp_q[c][i].delivered)
+          busy = 1;
+      if (busy)
+        continue;
+      foreach (exp_q[c][i])
+        if (exp_q[c][i].closed && !exp_q[c][i].requested && !exp_q[c][i].must_drop && !exp_q[c][i].may_drop) begin
+          packet p;
+          longint start;
+          p = exp_q[c][i];
+          start = p.close_cycle > chan_delivery[c] ? p.close_cycle : chan_delivery[c];
+          if (p.close_cycle >= since) begin
+            if (cycle - start > longest)
+              longest = cycle - start;
+            if (cycle - start > REQUEST_CYCLES && !late_seen.exists(p.id)) begin
+              late_seen[p.id] = 1;
+              late++;
+              note($sformatf("two_xoff: packet %0d of channel %0d has waited %0d cycles for its request on its own place",
+                             p.id, c, cycle - start));
+            end
+          end
+          break;
+        end
+    end
+    return late;
+  endfunction
+
+  function automatic bit other_partitions_busy();
+    for (int c = 0; c < 256; c++)
+      if (c / 64 != 1)
+        foreach (exp_q[c][i])
+          if (!exp_q[c][i].delivered && !exp_q[c][i].must_drop && !exp_q[c][i].may_drop)
+            return 1;
+    return 0;
+  endfunction
+
+  task automatic run_two_xoff();
+    int held[$];
+    longint chan_start[64];
+    longint baseline;
+    longint during;
+    longint hold_start;
+    longint longest;
+    int late;
+    bit late_seen[int];
+    expand_fixed = 32;
+    interleave = 1;
+    max_open = 4;
+    rate_valid = 12;
+    set_some_handles(2);
+
+    // baseline of the partition's TX, per channel
+    note("two_xoff: 576-byte packets on partition 1 at 12 of 32 word groups");
+    fork
+      feed_until(cycle + 400 + TWO_XOFF_WINDOW, 64, 64, 576);
+      begin
+        cycles(400);
+        for (int c = 0; c < 64; c++)
+          chan_start[c] = chan_tx_bytes[64 + c];
+        cycles(TWO_XOFF_WINDOW);
+        for (int c = 0; c < 64; c++)
+          chan_start[c] = chan_tx_bytes[64 + c] - chan_start[c];
+      end
+    join
+
+    // Hold two channels in turn, each from a fresh XON grant with the RX link to itself, so that it adds packets
+    // in flight until its pending cap, a barrier or the end of its turn stops it. The far end may start packets
+    // until 64 cycles after our calendar shows the channel's XOFF, so the other partitions first fill TX, which
+    // stretches our calendar round and lets a held channel start four packets in one turn.
+    rate_valid = 32;
+    fork
+      feed_until(cycle + 1200, 0, 64, 2048);
+      feed_until(cycle + 1200, 128, 128, 2048);
+    join
+    hold_start = cycle;
+    for (int i = 0; i < 2; i++) begin
+      int count;
+      longint changed;
+      held.push_back(-1);
+      for (int waited = 0; waited < 4000 && held[i] < 0; waited++) begin
+        for (int c = 64; c < 128 && held[i] < 0; c++)
+          if (!dut_xoff[c] && !fe_xoff[c] && cycle - xon_cycle[c] < 100)
+            held[i] = c;
+        if (held[i] < 0)
+          cycles(1);
+      end
+      if (held[i] < 0) begin
+        fail("two_xoff: partition 1 granted no XON for 4,000 cycles");
+        return;
+      end
+      fe_xoff[held[i]] = 1;
+      xoff_events++;
+      for (int n = 0; n < 6; n++)
+        queue_packet(held[i], 2048);
+      note($sformatf("two_xoff: holding channel %0d in XOFF with six 2,048-byte packets", held[i]));
+      count = 0;
+      changed = cycle;
+      for (int waited = 0; waited < 2000 && count < PENDING_CAP && cycle - changed < 400; waited += 16) begin
+        cycles(16);
+        if (long_in_flight(held[i]) != count) begin
+          count = long_in_flight(held[i]);
+          changed = cycle;
+        end
+      end
+    end
+    note($sformatf("two_xoff: %0d and %0d of their 2,048-byte packets between request and TX",
+                   long_in_flight(held[0]), long_in_flight(held[1])));
+
+    // Let the other partitions' packets leave before the partition's rate is measured again.
+    for (int waited = 0; waited < 3000 && other_partitions_busy(); waited += 16)
+      cycles(16);
+
+    // Every other channel must keep its own place, so that a packet with none of its channel's packets in flight
+    // reaches the request side within REQUEST_CYCLES. Their rate is only reported, because held channels may
+    // leave every other channel just its own place.
+    rate_valid = 12;
+    baseline = 0;
+    for (int c = 0; c < 64; c++)
+      if (64 + c != held[0] && 64 + c != held[1])
+        baseline += chan_start[c];
+    late = 0;
+    longest = 0;
+    fork
+      feed_until(cycle + 400 + TWO_XOFF_WINDOW, 64, 64, 576);
+      for (int phase = 0; phase < 2; phase++) begin
+        if (phase == 1)
+          for (int c = 0; c < 64; c++)
+            chan_start[c] = chan_tx_bytes[64 + c];
+        for (longint stop = cycle + (phase == 0 ? 400 : TWO_XOFF_WINDOW); cycle < stop;) begin
+          cycles(16);
+          late += late_requests(held, hold_start, late_seen, longest);
+        end
+        during = 0;
+        for (int c = 0; c < 64; c++)
+          if (64 + c != held[0] && 64 + c != held[1])
+            during += chan_tx_bytes[64 + c] - chan_start[c];
+      end
+    join
+
+    // Keep the hold until the last packet of the window has had its time for a request.
+    for (longint stop = cycle + REQUEST_CYCLES; cycle < stop;) begin
+      cycles(16);
+      late += late_requests(held, hold_start, late_seen, longest);
+    end
+    note($sformatf("two_xoff: other channels sent %0d bytes in %0d cycles before the hold and %0d during it, a packet waited up to %0d cycles for its request",
+                   baseline, TWO_XOFF_WINDOW, during, longest));
+    if (late > 0)
+      fail($sformatf("two_xoff: %0d packets of other channels waited more than %0d cycles for their request on their own place",
+                     late, REQUEST_CYCLES));
+    if (during == 0)
+      fail("two_xoff: the other channels sent nothing while two channels were held in XOFF");
+
+    // Release the held channels and withdraw their packets that never started.
+    for (int i = start_q.size() - 1; i >= 0; i--)
+      if (start_q[i].chan == held[0] || start_q[i].chan == held[1])
+        start_q.delete(i);
+    foreach (held[i])
+      fe_xoff[held[i]] = 0;
+    rate_valid = 32;
+    note("two_xoff: released, draining");
+    drain(3000);
+
+    // Then one channel alone keeps its pending cap of packets in flight.
+    one_channel_alone();
+  endtask
+
+  // Keep three packets queued on each of the channels until the given cycle.
+  task automatic keep_busy(int chans[$], longint stop, int size = 2048);
+    while (cycle < stop) begin
+      foreach (chans[i]) begin
+        int queued;
+        queued = 0;
+        foreach (start_q[j])
+          if (start_q[j].chan == chans[i])
+            queued++;
+        for (; queued < 3; queued++) begin
+          queue_packet(chans[i], size);
+          start_q[start_q.size() - 1].filler = 1;
+        end
+      end
+      cycles(8);
+    end
+  endtask
+
+  // One channel of partition 1 alone with 2,048-byte packets, after two_xoff
+  localparam int ONE_CHANNEL = 70;
+  localparam int ONE_CHANNEL_WINDOW = 3000;
+
+  function automatic bit completed_waiting(int chan);
+    foreach (exp_q[chan][i])
+      if (exp_q[chan][i].closed && !exp_q[chan][i].requested && cycle - exp_q[chan][i].close_cycle > PACE_SEEN_CYCLES)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic one_channel_alone();
+    logic [31:0] status;
+    longint window_start;
+    longint start_bytes;
+    longint delivered_at;
+    int latency_min;
+    int latency_spread;
+    int intervals;
+    int short_intervals;
+    int polls;
+    int full_polls;
+    bit judging;
+    bit full_seen;
+    real gbps;
+    expand_fixed = 32;
+    interleave = 0;
+    max_open = 1;
+    latency_min = cipher_latency_min;
+    latency_spread = cipher_latency_spread;
+    set_some_handles(1);
+
+    // The far end holds the other channels of the partition in XOFF, so admission holds them back and the one
+    // channel loses XON only at its pending cap. Returns come at the cluster's longest latency.
+    note($sformatf("two_xoff: 2,048-byte packets on channel %0d alone, the rest of partition 1 held in XOFF",
+                   ONE_CHANNEL));
+    cipher_latency_min = latency_min + latency_spread;
+    cipher_latency_spread = 0;
+    for (int c = 64; c < 128; c++)
+      if (c != ONE_CHANNEL)
+        fe_xoff[c] = 1;
+    xoff_events++;
+    fork
+      keep_busy('{ONE_CHANNEL}, cycle + 1000 + ONE_CHANNEL_WINDOW);
+      begin
+        cycles(1000);
+        window_start = cycle;
+        start_bytes = chan_tx_bytes[ONE_CHANNEL];
+        polls = 0;
+        full_polls = 0;
+        intervals = 0;
+        short_intervals = 0;
+        judging = 0;
+        full_seen = 0;
+        delivered_at = chan_delivery[ONE_CHANNEL];
+
+        // When a delivery finds the channel at its cap with a completed packet waiting, the next packet takes
+        // the place of the one acked, so STATUS must show PENDING_CAP tags in use again before the next
+        // delivery. A tag is returned a few cycles after the cap count drops, so five can show.
+        while (cycle < window_start + ONE_CHANNEL_WINDOW) begin
+          read_reg(part_addr(1, PART_STATUS), status);
+          polls++;
+          if (status[21:16] >= PENDING_CAP) begin
+            full_polls++;
+            full_seen = 1;
+          end
+          if (chan_delivery[ONE_CHANNEL] != delivered_at) begin
+            delivered_at = chan_delivery[ONE_CHANNEL];
+            if (judging) begin
+              intervals++;
+              if (!full_seen) begin
+                short_intervals++;
+                note($sformatf("two_xoff: channel %0d stayed below %0d packets in flight between two deliveries",
+                               ONE_CHANNEL, PENDING_CAP));
+              end
+            end
+            judging = status[21:16] >= PENDING_CAP && completed_waiting(ONE_CHANNEL);
+            full_seen = 0;
+          end
+        end
+        gbps = real'(chan_tx_bytes[ONE_CHANNEL] - start_bytes) * 8.0 / (real'(cycle - window_start) * period_ns);
+      end
+    join
+    withdraw_filler();
+    cipher_latency_min = latency_min;
+    cipher_latency_spread = latency_spread;
+    note($sformatf("two_xoff: %0d of %0d reads of STATUS showed %0d tags in use, %0d intervals between deliveries judged",
+                   full_polls, polls, PENDING_CAP, intervals));
+    if (intervals == 0)
+      fail("two_xoff: no delivery found the channel at its cap with a packet waiting, so the depth was not judged");
+    if (short_intervals > 0)
+      fail($sformatf("two_xoff: in %0d of %0d intervals the channel did not reach %0d packets in flight again",
+                     short_intervals, intervals, PENDING_CAP));
+    $display("FIGURE one_channel_gbps %0.1f", gbps);
+    for (int c = 64; c < 128; c++)
+      fe_xoff[c] = 0;
+    drain(3000);
+  endtask
+
+  // xon_wait: three channels of partition 2 keep XON while a fourth waits for it
+  localparam int XON_WAIT_PHASE = 9800;
+  localparam int XON_KEPT_CYCLES = 800;
+  localparam int XON_BUSY_BYTES = 768;
+  localparam int GRACE_CYCLES = 330;
+
+  // Whether an XOFF of the partition's may not yet be effective, which keeps a packet reserved for its channel.
+  // The effect comes at most 320 cycles after the decision, which our calendar shows at least 9 cycles later.
+  function automatic bit grace_possible(int part);
+    for (int c = 64 * part; c < 64 * part + 64; c++)
+      if (dut_xoff[c] && cycle - dut_xoff_cycle[c] < GRACE_CYCLES)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic longint oldest_open(int part);
+    longint oldest;
+    oldest = cycle;
+    for (int c = 64 * part; c < 64 * part + 64; c++)
+      if (open_pkt[c] != null)
+        if (open_pkt[c].started && open_pkt[c].sop_cycle < oldest)
+          oldest = open_pkt[c].sop_cycle;
+    return oldest;
+  endfunction
+
+  task automatic run_xon_wait();
+    int busy[$];
+    int skip[$];
+    int plug_chan;
+    int waiter;
+    int last;
+    int gaps_before;
+    int lost;
+    int latency_spread;
+    longint fresh_after;
+    longint phase_start;
+    longint give_up;
+    longint granted;
+    longint kept;
+    packet plug;
+    packet waiting_packet;
+    expand_fixed = 0;
+    interleave = 1;
+    max_open = 3;
+    rate_valid = 26;
+    cipher_ready_percent = 98;
+    latency_spread = cipher_latency_spread;
+    cipher_latency_spread = 0;
+    set_some_handles(1);
+
+    // Idle until the grant bound applies from the busy channels' grants on.
+    note("xon_wait: partition 2 idle");
+    cycles(GRANT_GAP_CYCLES);
+
+    // Pace link 2 so that the request side keeps part of a packet handed on, and start with a 512-byte packet
+    // that it keeps. Three XON channels then reserve 48 chunks, and a fourth grant would need all 64.
+    cipher_pace[2] = 1;
+    pace_tail = 16;
+    eop_spacing = 64;
+    pick_xon(2, skip, plug_chan);
+    if (plug_chan < 0)
+      return;
+    queue_packet(plug_chan, 512);
+    plug = start_q[start_q.size() - 1];
+    while (!plug.closed || cycle - plug.close_cycle < PACE_SEEN_CYCLES)
+      cycles(1);
+    note($sformatf("xon_wait: a 512-byte packet of channel %0d kept by the request side", plug_chan));
+
+    // Make busy the first three channels granted from then on, each with 768-byte packets. A busy channel keeps
+    // XON at a completion only while no other channel reserves a packet, so no packet ends while an XOFF of the
+    // partition may not yet be effective, and packets end at least 64 cycles apart, so that the request side
+    // keeps up. The waiting channel is the first in XOFF after the third grant, where the grant pointer stands.
+    fresh_after = cycle;
+    phase_start = -1;
+    give_up = cycle + 6000;
+    waiter = -1;
+    waiting_packet = null;
+    granted = -1;
+    kept = -1;
+    lost = -1;
+    while (phase_start < 0 ? cycle < give_up
+           : cycle < phase_start + XON_WAIT_PHASE && !(waiting_packet.delivered && grant_gaps[2] > gaps_before)) begin
+      if (phase_start < 0) begin
+        hold_eop = grace_possible(2) && cycle - oldest_open(2) < 300;
+        for (int i = busy.size() - 1; i >= 0; i--)
+          if (dut_xoff[busy[i]]) begin
+            note($sformatf("xon_wait: busy channel %0d lost XON", busy[i]));
+            for (int j = start_q.size() - 1; j >= 0; j--)
+              if (start_q[j].chan == busy[i] && start_q[j].filler)
+                start_q.delete(j);
+            busy.delete(i);
+          end
+        for (int c = 128; c < 192; c++)
+          if (!dut_xoff[c] && xon_cycle[c] > fresh_after && busy.size() < 3 && !(c inside {busy}))
+            busy.push_back(c);
+        if (busy.size() == 3 && !grace_possible(2)) begin
+          hold_eop = 0;
+          phase_start = cycle;
+          last = busy[0];
+          for (int c = 128; c < 192; c++)
+            if (!dut_xoff[c] && xon_cycle[c] > xon_cycle[last])
+              last = c;
+          for (int i = 1; i < 64 && waiter < 0; i++)
+            if (dut_xoff[128 + (last - 128 + i) % 64])
+              waiter = 128 + (last - 128 + i) % 64;
+          note($sformatf("xon_wait: channels %0d, %0d and %0d busy, channel %0d waits for XON", busy[0], busy[1],
+                         busy[2], waiter));
+          queue_packet(waiter, 576);
+          waiting_packet = start_q[start_q.size() - 1];
+          gaps_before = grant_gaps[2];
+        end
+      end else begin
+        if (!dut_xoff[waiter] && granted < 0)
+          granted = cycle;
+        foreach (busy[i])
+          if (dut_xoff[busy[i]] && kept < 0) begin
+            kept = cycle;
+            lost = busy[i];
+          end
+
+        // start again if a busy channel lost XON before any lease could act
+        if (kept >= 0 && kept - phase_start < XON_KEPT_CYCLES && granted < 0) begin
+          note($sformatf("xon_wait: busy channel %0d lost XON %0d cycles into the phase, starting again", lost,
+                         kept - phase_start));
+          phase_start = -1;
+          kept = -1;
+          foreach (start_q[j])
+            if (start_q[j] == waiting_packet) begin
+              start_q.delete(j);
+              break;
+            end
+          waiter = -1;
+        end
+      end
+      keep_busy(busy, cycle + 8, XON_BUSY_BYTES);
+    end
+    hold_eop = 0;
+    eop_spacing = 0;
+    withdraw_filler();
+    cipher_pace[2] = 0;
+    cipher_latency_spread = latency_spread;
+    rate_valid = 32;
+    if (phase_start < 0) begin
+      fail("xon_wait: partition 2 did not keep three busy channels in XON");
+      drain(3000);
+      return;
+    end
+    if (kept < 0)
+      note($sformatf("xon_wait: the busy channels held XON for all %0d cycles", cycle - phase_start));
+    else
+      note($sformatf("xon_wait: the busy channels held XON for %0d cycles, until channel %0d lost it",
+                     kept - phase_start, lost));
+    if (kept >= 0 && kept - phase_start < XON_KEPT_CYCLES)
+      fail($sformatf("xon_wait: busy channel %0d lost XON %0d cycles after the third was granted, before a lease could act",
+                     lost, kept - phase_start));
+    if (granted >= 0)
+      note($sformatf("xon_wait: channel %0d was granted XON %0d cycles after the third busy channel", waiter,
+                     granted - phase_start));
+    else
+      note($sformatf("xon_wait: channel %0d was not granted XON in %0d cycles", waiter, cycle - phase_start));
+    if (grant_gaps[2] == gaps_before && !gap_pending[2] && gap_judged[2] < phase_start)
+      fail("xon_wait: no grant gap of partition 2 was judged while the busy channels ran");
+    note($sformatf("xon_wait: partition 2 has had %0d grant gaps judged, the longest %0d cycles", grant_gaps[2],
+                   longest_gap[2]));
+    drain(3000);
+  endtask
+
+  // Raise a channel's XOFF in the last word slot of the RX group of the given cycle. RX must be idle, so that
+  // every word is a control word: a Reset Calendar placed a few words earlier brings the channel's calendar slot
+  // to that word.
+  task automatic xoff_at(int chan, longint group_cycle);
+    int slot;
+    int first;
+    slot = chan / 16;
+    first = (3 - slot % 4 + 4) % 4;
+    force_word_slot = first;
+    force_cycle = group_cycle - (first + slot) / 4;
+    force_control = 1;
+    xoff_due_chan = chan;
+    xoff_due_cycle = group_cycle;
+  endtask
+
+  // xoff_worst: the worst case of the XOFF bound, built from the port timing of TX bursts
+  localparam int XOFF_TABLE_CYCLES = 19;
+
+  localparam int XOFF_TRIALS = 30;
+
+  task automatic run_xoff_worst();
+    int worst;
+    int worst_passed;
+    int latest_gap;
+    int trial;
+    expand_fixed = 32;
+    interleave = 1;
+    max_open = 4;
+    set_some_handles(1);
+
+    // Returns of 2,080 bytes need more TX than their packets take on RX, so every partition fills its buffers
+    // and keeps 256-byte bursts waiting at the merge, which keeps the framer's backlog at its limit.
+    note("xoff_worst: 2,048-byte packets on all channels at the full PHY rate");
+    feed_until(cycle + 1500, 0, 256, 2048);
+
+    // Each trial takes a TX burst of any channel with more full bursts of its packet to come, and sends the
+    // channel's XOFF a swept delay after the burst opened on TX, so that it reaches the merge around the start of
+    // the channel's next burst. RX pauses for the last 14 cycles before it, so that every RX word is a control
+    // word whose calendar slot the far end can place, and the far end keeps feeding the buffers otherwise.
+    fork
+      feed_until(cycle + 40000, 0, 256, 2048);
+    join_none
+    worst = -1;
+    worst_passed = -1;
+    latest_gap = -1;
+    trial = 0;
+    for (int attempt = 0; attempt < 400 && trial < XOFF_TRIALS; attempt++) begin
+      int chan;
+      int delay;
+      int bursts;
+      longint opened;
+      int opened_slot;
+      int opened_offset;
+      bit passed;
+      wait_tx_burst(0, 256, 2000, chan);
+      if (chan < 0) begin
+        fail("xoff_worst: no TX burst for 2,000 cycles");
+        break;
+      end
+      if (tx_burst_offset[chan] > 1536 || fe_xoff[chan] || sent_xoff[chan])
+        continue;
+      opened = tx_burst_cycle[chan];
+      opened_slot = tx_burst_slot[chan];
+      opened_offset = tx_burst_offset[chan];
+      delay = 15 + trial % 20;
+      bursts = tx_bursts_of[chan];
+      xoff_at(chan, opened + delay);
+      while (cycle < opened + delay - 14)
+        cycles(1);
+      rx_enable = 0;
+      for (int waited = 0; waited < 100 && !fe_xoff[chan]; waited++)
+        cycles(1);
+      rx_enable = 1;
+      force_word_slot = -1;
+      if (!fe_xoff[chan] || xoff_sent_cycle[chan] != opened + delay) begin
+        fail($sformatf("xoff_worst: the XOFF of channel %0d left in cycle %0d, not %0d", chan, xoff_sent_cycle[chan],
+                       opened + delay));
+        break;
+      end
+      cycles(XOFF_LIMIT + 4);
+      passed = tx_bursts_of[chan] > bursts && tx_burst_cycle[chan] > xoff_sent_cycle[chan]
+               && tx_burst_offset[chan] <= 1792;
+      note($sformatf("xoff_worst: channel %0d, XOFF %0d cycles after a burst opened in word slot %0d at byte %0d, %s, last word after %0d cycles",
+                     chan, delay, opened_slot, opened_offset,
+                     passed ? $sformatf("next burst opened %0d cycles after it in word slot %0d at byte %0d",
+                                        tx_burst_cycle[chan] - xoff_sent_cycle[chan], tx_burst_slot[chan],
+                                        tx_burst_offset[chan])
+                            : "no burst after it",
+                     xoff_latency_of[chan]));
+      if (xoff_latency_of[chan] > worst)
+        worst = xoff_latency_of[chan];
+      if (passed && xoff_latency_of[chan] > worst_passed)
+        worst_passed = xoff_latency_of[chan];
+      if (passed && tx_burst_cycle[chan] - xoff_sent_cycle[chan] > latest_gap)
+        latest_gap = int'(tx_burst_cycle[chan] - xoff_sent_cycle[chan]);
+      fe_xoff[chan] = 0;
+      cycles(24);
+      trial++;
+    end
+    if (trial < XOFF_TRIALS)
+      fail($sformatf("xoff_worst: only %0d of %0d trials found a TX burst to aim at", trial, XOFF_TRIALS));
+    if (latest_gap < 0)
+      fail("xoff_worst: no burst of the channel left after its XOFF in any trial");
+    feed_stop = 1;
+    cycles(16);
+    feed_stop = 0;
+    note($sformatf("xoff_worst: worst %0d cycles, %0d with a burst that left after the XOFF, against %0d in the table",
+                   worst, worst_passed, XOFF_TABLE_CYCLES));
+    note($sformatf("xoff_worst: the latest burst that still left opened on TX %0d cycles after the XOFF's RX group",
+                   latest_gap));
+    $display("FIGURE xoff_worst_cycles %0d", worst);
+    drain(3000);
   endtask
 
   // starve: a long packet among many 400-byte ones when the pending buffer is the limit
@@ -1247,9 +2366,13 @@ module wrangell_tb;
     max_open = 3;
     set_some_handles(2);
 
+    // Send at the line rate. At the full PHY rate a packet of 4k + 1 or 4k + 2 data words (65 to 80 bytes, for
+    // example) needs more than one spine word per cycle, and a run of them overruns the deframer's queue.
+    rate_valid = 25;
+
     // Write the handle of a channel of partition 1 that the far end is sending on, so that the write meets the
     // channel's own bursts in the context pipeline, whichever channels admission has in XON.
-    note("handle_race: rewriting handles of partition 1 under their own traffic");
+    note("handle_race: rewriting handles of partition 1 under their own traffic, at 25 of 32 word groups");
     fork
       feed_until(cycle + 40000, 64, 64, 64, 224);
       begin
@@ -1275,6 +2398,7 @@ module wrangell_tb;
       end
     join
     feed_stop = 0;
+    rate_valid = 32;
     drain(3000);
 
     // read back every handle of the partition
@@ -1301,16 +2425,29 @@ module wrangell_tb;
     bring_up();
     case (test)
       "workload":    run_workload();
-      "xoff":        run_xoff();
+      "xoff": begin
+        run_xoff();
+        run_xoff_worst();
+      end
       "faults":      run_faults();
       "reset_core":  run_reset_core();
       "reset_axi":   run_reset_axi();
       "interleave":  run_interleave();
-      "short":       run_short();
-      "admission":   run_admission();
+      "short": begin
+        run_short();
+        run_short_return();
+      end
+      "admission": begin
+        run_admission();
+        run_xon_wait();
+      end
       "replay":      run_replay();
-      "starve":      run_starve();
+      "starve": begin
+        run_starve();
+        run_two_xoff();
+      end
       "handle_race": run_handle_race();
+      "one_partition": run_one_partition();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
