@@ -17,9 +17,10 @@ SKEW_LIMIT := 100
 # SRAM clock pins are built about 50 ps ahead of the registers that launch into them
 MEMORY_LEAD_LIMIT := 100
 
-# Databases that the checks read; override them to check another stage
-CHECK_DEF_$(PART) ?= $(PART_DIR)/5_place.def
-CHECK_DEF_$(TOP) ?= $(TOP_DIR)/5_place.def
+# Databases that the checks read; override them to check another stage.
+# Vt and hold-buffer shares are judged on the final layouts, and utilization on the floorplan of the scan netlist.
+CHECK_DEF_$(PART) ?= $(PART_DIR)/final.def
+CHECK_DEF_$(TOP) ?= $(TOP_DIR)/6_final.def
 CHECK_NETLIST_$(PART) ?= $(PART_DIR)/5_place.v
 CHECK_NETLIST_$(TOP) ?= $(TOP_DIR)/5_place.v
 CLOCK_DB_$(PART) ?= $(PART_DIR)/final.odb

@@ -88,6 +88,18 @@ foreach port [get_ports -filter "direction == input"] {
   incr port_buffers
 }
 puts "cts: $port_buffers input ports given a buffer"
+
+# Put a buffer before each output port whose net also feeds gates, as a chain-end flop's net can
+set output_buffers 0
+foreach port [get_ports -filter "direction == output"] {
+  set net [get_nets -of $port]
+  if {![llength [get_pins -quiet -of $net -filter "direction == input"]]} continue
+  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [list [get_full_name $port]] \
+    -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+  incr output_buffers
+}
+puts "cts: $output_buffers output ports given a buffer"
 detailed_placement
 
 # Time the ports against the built tree
