@@ -8,8 +8,9 @@ Cases DR-1 to DR-11 come from the first review and R2-1 to R2-5 from the second,
 The cases W-1 to W-6 in the second table were found later, while the RTL and the protocol models were written.
 The last column names the testbench runs (``+test=NAME``) and Murphi models that cover each case.
 Every testbench run named there passes on the RTL and on the partition's synthesized and final netlists in the partition's whole sign-off run of commit ``cfdf595`` (Wrangell-ILKN Test Plan, section Results).
-The runs ``+test=one_partition`` and ``+test=short_return`` and the BurstShort check came later with rows W-4 and W-5, and ``+test=one_partition`` still fails its rate targets (C-5).
-The runs ``+test=two_xoff`` and ``+test=xon_wait`` and the grant monitor came later with rows W-2 and W-3, and they have been run on the RTL only.
+The runs ``+test=one_partition``, ``short_return``, ``xoff_worst``, ``two_xoff`` and ``xon_wait``, the BurstShort check and the grant monitor came later with rows W-2 to W-5.
+Because the sign-off allows twelve runs for one bench, ``short_return``, ``xoff_worst``, ``xon_wait`` and ``two_xoff`` run as the last phases of ``short``, ``xoff``, ``admission`` and ``starve``, and the names below are those phases.
+``+test=one_partition`` still misses its rate goals (C-5), which stand as pending in the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -256,10 +257,10 @@ Counts of how often a run meets a case come from a probe of the merge and framer
      - The shared pool counts 27 chunks and 12 tags, which keeps the pending buffer's guarantee and brought RX back to 146.0 to 152.6 Gb/s.
      - ``+test=one_partition`` (seeds 1 to 3), which still misses its own target (C-5)
    * - C-20
-     - ``+test=xon_wait`` passes on the RTL before the lease as well. Its three busy channels are put in XOFF by buffer pressure soon after they start, so the partition never reaches the state of W-2.
+     - ``+test=xon_wait`` passed on the RTL before the lease as well. Its three busy channels were put in XOFF by buffer pressure soon after they started, so the partition never reached the state of W-2.
      - minor
-     - None in the RTL. A run that keeps the request side one chunk behind, as the unit check does, would show the case.
-     - Open
+     - None in the RTL. The run now paces the link so that the request side keeps part of a packet, and three freshly granted channels end packets at least 64 cycles apart.
+     - ``xon_wait`` (last phase of ``+test=admission``) fails on the RTL before the lease with seeds 1 to 3 (no grant for more than 8,233 cycles while a channel waited) and passes with it
 
 Open items
 ==========
