@@ -55,6 +55,7 @@ def main():
     parser.add_argument("--utilization", type=float, required=True, help="target in percent")
     parser.add_argument("--width", type=float, required=True, help="core width in um")
     parser.add_argument("--least-height", type=float, required=True, help="core height that the macro columns need")
+    parser.add_argument("--height", type=float, help="core height fixed at RTL freeze; utilization then follows the netlist")
     parser.add_argument("--buffer", default="fakeram_256x128")
     parser.add_argument("--regfile", default="fakeregfile_64x64")
     parser.add_argument("--tcl", required=True)
@@ -83,6 +84,12 @@ def main():
         taps = rows * (int(width / TAP_PITCH_UM) + 2) * TAP_WIDTH_UM * ROW_UM
         needed = (cell_area + macro_area + taps) / target / width
         height = snap(max(needed, args.least_height), ROW_UM)
+
+    # Keep the frozen outline where one is given
+    if args.height:
+        height = snap(args.height, ROW_UM)
+        rows = int(height / ROW_UM)
+        taps = rows * (int(width / TAP_PITCH_UM) + 2) * TAP_WIDTH_UM * ROW_UM
     utilization = (cell_area + macro_area + taps) / (width * height)
     print(f"floorplan: core {width:.3f} x {height:.3f} um ({width * height:.0f} um2) at {100 * utilization:.1f}% utilization")
     if needed < args.least_height:

@@ -31,6 +31,8 @@ PART_SDC := constraints/$(PART).sdc
 PART_UTILIZATION := 54
 PART_CORE_WIDTH := 150
 PART_LEAST_HEIGHT := 172
+# Outline fixed at RTL freeze (commit ad0f9e0), which the limits hold; later RTL changes only move utilization
+PART_CORE_HEIGHT := 242.460
 MACRO_HALO := 2
 
 # Partition: power grid
@@ -98,11 +100,11 @@ synth-part: $(PART_DIR)/synth/netlist.v
 # Partition outline, macro slots and pins
 $(PART_DIR)/plan.stamp: $(PART_DIR)/synth/netlist.v FORCE
 	@$(PYTHON) flow/stamp.py $@ $(PART_DIR)/synth/netlist.v flow/floorplan.py flow/pins.py \
-	  --value "$(PART_UTILIZATION) $(PART_CORE_WIDTH) $(PART_LEAST_HEIGHT) $(STRAP_PITCH) $(STRAP_OFFSET) $(STRAP_SPAN)"
+	  --value "$(PART_UTILIZATION) $(PART_CORE_WIDTH) $(PART_LEAST_HEIGHT) $(PART_CORE_HEIGHT) $(STRAP_PITCH) $(STRAP_OFFSET) $(STRAP_SPAN)"
 
 $(PART_DIR)/plan.tcl: $(PART_DIR)/plan.stamp
 	$(PYTHON) flow/floorplan.py --netlist $(PART_DIR)/synth/netlist.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --utilization $(PART_UTILIZATION) --width $(PART_CORE_WIDTH) --least-height $(PART_LEAST_HEIGHT) \
+	  --utilization $(PART_UTILIZATION) --width $(PART_CORE_WIDTH) --least-height $(PART_LEAST_HEIGHT) --height $(PART_CORE_HEIGHT) \
 	  --tcl $@ --json $(PART_DIR)/plan.json
 	$(PYTHON) flow/pins.py --netlist $(PART_DIR)/synth/netlist.v --top $(PART) --plan $(PART_DIR)/plan.json \
 	  --strap-offset $(STRAP_OFFSET) --strap-pitch $(STRAP_PITCH) --strap-span $(STRAP_SPAN) --tcl $(PART_DIR)/pins.tcl
