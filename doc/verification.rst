@@ -99,6 +99,11 @@ A grant gap is also skipped when a channel of the partition may have been at its
 A late request shows only 1,024 cycles after its EOP, so a gap past its bound is decided that much later.
 Every run notes the number of gaps judged in each partition and the longest.
 
+The first grants after every core reset are checked in each partition on which the far end has started no packet since the reset.
+The XOFF grace period ends for all channels at the same tick, nothing is then reserved, and the grant pointer grants four channels one after another from wherever it stands (Wrangell-ILKN Specification, sections Resets and Admission).
+They keep XON until the first of them has been idle for 257 cycles, so our calendar must show four of the partition's channels in XON before any of its channels turns back to XOFF, within 700 cycles of the reset.
+The four need not be channels 0 to 3, because the pointer passes channels whose own view of the far end still shows the XOFF of the reset.
+
 Counters checked at the end of every run, over the events since the last core reset:
 
 .. list-table::
@@ -143,7 +148,7 @@ RX reference
 
 The RX reference predicts ``IN_ABORT_DROPS`` and ``IN_MALFORMED`` of every partition from the RX words that the far end sends.
 It reads each word as the deframer does (Wrangell-ILKN Specification, section Deframer, and Wrangell-ILKN Interface, section RX rules): its own CRC24 over the words, the failed words that abort unless the deframer is already discarding, the discard up to a good burst control word with SOP, and the cut of each passed burst into spine words.
-A spine word leaves at the fifth, ninth and later data words of a burst, and the last one with the control word that closes the burst, which it discards when that word fails.
+A spine word leaves at the fifth, ninth and later data words of a burst, and the last one with the control word that closes the burst, unless that control word fails, when the deframer discards it.
 The reference applies the partition's rules to each spine word (Wrangell-ILKN Interface, section Spine protocol), so it knows per channel whether a packet is open or discarded, and it counts a drop for every packet open at an abort, and a malformed packet for every replaced packet, partial word and burst that continues no packet.
 The spine, the partitions' pin registers and the context pipeline keep the order of words and aborts, so these counts do not depend on timing.
 
@@ -265,7 +270,7 @@ Results
 
 The runs below were made in Verilator with ``tb/bench.mk``'s binary, each run of ``designs/wrangell.json`` with ``+seed=1``, ``2`` and ``3``, outside CI.
 The first table is the RTL of commit ``664a53a``, unchanged since ``ad0f9e0``, with this bench and its eleven runs, the tree on which the top's mutant draw below ran.
-Every run passes with every seed, and ``make bench`` ran the eleven runs with seed 1 in 26.4 s, against a limit of 40 s.
+Every run passes with every seed, and ``make bench`` ran the eleven runs with seed 1 in 22.8 s, against a limit of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -328,8 +333,7 @@ The run now prints both rates and notes a shortfall without failing, as ``worklo
 
 The sign-off allows twelve runs for one bench, so four of the sixteen run as the last phase of another: ``short_return`` after ``short``, ``xoff_worst`` after ``xoff``, ``xon_wait`` after ``admission`` and ``two_xoff`` after ``starve``.
 ``designs/wrangell.json`` lists the twelve.
-With seed 1 on the RTL of commit ``f52ef98`` all twelve passed, in about 37 s one after another on a loaded machine (``build/lead``), and printed ``rx_gbps`` 244.3, ``tx_gbps`` 242.0, ``xoff_cycles`` 16, ``xoff_worst_cycles`` 15, ``rx_one_partition_gbps`` 146.0 and ``tx_one_partition_gbps`` 169.0.
-The merged runs were not repeated with seeds 2 and 3.
+With seed 1 on the RTL of commit ``f52ef98`` all twelve passed, in about 37 s one after another on a loaded machine, and printed ``rx_gbps`` 244.3, ``tx_gbps`` 242.0, ``xoff_cycles`` 16, ``xoff_worst_cycles`` 15, ``rx_one_partition_gbps`` 146.0 and ``tx_one_partition_gbps`` 169.0.
 
 .. list-table::
    :header-rows: 1
@@ -404,6 +408,65 @@ The merged runs were not repeated with seeds 2 and 3.
      - PASS, 10,291 cycles
      - PASS, 9,497 cycles
 
+The twelve runs of commit ``53a9c13``, on the same RTL, all pass with seeds 1 to 3, and ``make bench`` ran them with seed 1 in 29.7 s one after another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``workload``
+     - PASS, 9,985 cycles, ``rx_gbps`` 244.3, ``tx_gbps`` 242.0
+     - PASS, 9,921 cycles, ``rx_gbps`` 244.3, ``tx_gbps`` 242.3
+     - PASS, 9,985 cycles, ``rx_gbps`` 244.3, ``tx_gbps`` 242.4
+   * - ``xoff``
+     - PASS, 29,967 cycles, ``xoff_worst_cycles`` 15
+     - PASS, 30,421 cycles, ``xoff_worst_cycles`` 16
+     - PASS, 30,135 cycles, ``xoff_worst_cycles`` 16
+   * - ``faults``
+     - PASS, 20,053 cycles
+     - PASS, 20,331 cycles
+     - PASS, 17,047 cycles
+   * - ``reset_core``
+     - PASS, 9,645 cycles
+     - PASS, 13,465 cycles
+     - PASS, 13,221 cycles
+   * - ``reset_axi``
+     - PASS, 9,417 cycles
+     - PASS, 9,043 cycles
+     - PASS, 9,471 cycles
+   * - ``interleave``
+     - PASS, 13,085 cycles
+     - PASS, 12,685 cycles
+     - PASS, 12,721 cycles
+   * - ``short``
+     - PASS, 14,955 cycles
+     - PASS, 14,955 cycles
+     - PASS, 15,061 cycles
+   * - ``admission``
+     - PASS, 26,639 cycles
+     - PASS, 26,381 cycles
+     - PASS, 26,129 cycles
+   * - ``replay``
+     - PASS, 7,923 cycles
+     - PASS, 7,927 cycles
+     - PASS, 7,893 cycles
+   * - ``starve``
+     - PASS, 26,315 cycles, ``one_channel_gbps`` 121.5
+     - PASS, 26,909 cycles, ``one_channel_gbps`` 111.9
+     - PASS, 25,787 cycles, ``one_channel_gbps`` 116.0
+   * - ``handle_race``
+     - PASS, 7,377 cycles
+     - PASS, 7,313 cycles
+     - PASS, 7,329 cycles
+   * - ``one_partition``
+     - PASS, 6,625 cycles, ``rx_one_partition_gbps`` 146.0, ``tx_one_partition_gbps`` 169.0
+     - PASS, 6,775 cycles, ``rx_one_partition_gbps`` 150.0, ``tx_one_partition_gbps`` 174.0
+     - PASS, 6,625 cycles, ``rx_one_partition_gbps`` 152.6, ``tx_one_partition_gbps`` 174.8
+
 In ``faults``, ``IN_ABORT_DROPS`` and ``IN_MALFORMED`` matched the RX reference in every partition with every seed, for example 13, 10, 8 and 7 aborted packets and 2, 0, 1 and 3 malformed ones with seed 1 on the first RTL.
 The old bounds failed with seeds 2 and 3 because the far end counted the packets open at an abort only after it had closed the one that an empty burst with EOP ended, which the partition still held open, so the upper bound was one short.
 In ``reset_core`` the reference gave 0, 0, 1 and 2 malformed packets with seed 1 on the first RTL, from packets that the far end continued across the second core reset, and the counters read the same.
@@ -447,13 +510,16 @@ Coverage comes from ``signoff run signoff/wrangell.toml --only coverage`` and ``
      - Branches
      - Not reached
    * - ``wrangell``
-     - 99.9% (1,871 of 1,873)
-     - 99.6% (665 of 668)
-     - ``axi_regs`` default state item, ``axi_regs`` DECODE waiting for the core side after an AXI reset, ``core_regs`` ISSUE waiting for ``cfg_ready``
+     - 99.9% (1,917 of 1,919)
+     - 99.7% (698 of 700)
+     - ``axi_regs`` default state item, ``core_regs`` ISSUE waiting for ``cfg_ready``
    * - ``wrangell_part``
      - 100% (1,116 of 1,116)
      - 100% (441 of 441)
      -
+
+The top's figures come from the bench and RTL of commit ``b0804dd`` (``--only coverage``), the partition's from an earlier bench, not run again.
+The last case of ``reset_axi`` now reaches the slave's wait in ``DECODE`` for the core side after an AXI reset, which the top's run before it did not.
 
 Mutants
 -------
@@ -480,9 +546,10 @@ The survivors are these:
    * - ``admission``: ``EFFECT_TICKS`` one tick shorter (control draw)
      - It moves the end of the XOFF grace period by 64 cycles, which no port shows within the specification's range.
 
-The top's draw with this bench (``signoff run signoff/wrangell.toml --only mutants --out build/h4_so_mut -j 3``) caught 28 of 30 (93%, bar 85%) and 17 of 20 in control logic (85%, bar 70%), against 27 and 16 with the bench before the RX reference and the directed cases below (``build/so_top_mut_tb``) and 22 and 12 before that (``build/so_top_mut_base``).
+The top's draw with this bench (``signoff run signoff/wrangell.toml --only mutants -j 3``) caught 28 of 30 (93%, bar 85%) and 17 of 20 in control logic (85%, bar 70%), against 27 and 16 with the bench before the RX reference and the directed cases below and 22 and 12 before that.
 It drew the same mutants as before.
-It ran on a copy of the tree with the RTL of commit ``664a53a`` and this bench's eleven runs, because the working tree then held uncommitted RTL for W-2 to W-5 on which ``xoff`` fails (Results), and the check needs every run to pass with no mutant on.
+It ran on a copy of the tree with the RTL of commit ``664a53a`` and this bench's eleven runs, because on commit ``2d1a547`` ``one_partition`` fails (Results), the check needs every run to pass with no mutant on, and the sixteen runs are more than the sign-off takes.
+The draw on commit ``2d1a547`` is therefore not run.
 The partition's own draw was not run again with this bench.
 The catches, by number in the top's draw:
 
@@ -520,15 +587,35 @@ The survivors of the top's draw are these:
    * - Mutant
      - Why it survives
    * - 5, ``admission``'s ``pending_q`` of channel 36 in partition 1 held at 1
-     - PROOF5
+     - It is equivalent at ``admission``'s output, proved below. A flag that stays 1 lets the timer of a channel in XOFF count on after its effect, which repeats the effect and changes nothing, and in XON it can clear ``may_start_q``, which XON masks.
    * - 110, ``admission``'s revoke of channel 11 in partition 2 inverted for ``pending_q``
-     - PROOF110
+     - It is not equivalent. If channel 11 is revoked in the cycle right after its grant, the mutant keeps its pending flag at 0 for one cycle, and if the timer's tick falls in that cycle, the XOFF takes effect one tick (64 cycles) later and keeps its reservation that much longer, which delays a grant that waits for that room. In the partition this needs the channel's fourth request, or its packet's completion, in the cycle after its grant, and a tick in the cycle after that, which no run reaches.
    * - 26, ``tx_valid`` stuck at 1 at the PHY
      - The register always loads 1, so it differs only before the first clock edge, and the check starts from all ones.
    * - 95, ``ingress``'s partial compare
      - The deframer sends a partial word that ends no packet only with ``error`` set, and ``error`` wins over ``partial``, so the top cannot show it.
    * - 93, ``tag_table``'s block compare for one channel
      - The wrong view exists only at allocation, and the next update of its block corrects it within 16 cycles, before the bench's cluster, at 8 cycles at least, can return the packet.
+
+The argument recorded before for 5, 101 and 110, that ``pending_q`` only feeds the effect timer and so no output, was wrong for two of them.
+The flag decides when a channel's XOFF takes effect, and with it when the channel's reservation is released, which sets the room for grants.
+Each mutant was compared with the original ``admission`` at its output ``fc_req_xoff``, with every input free, on the module of commit ``664a53a`` (the draw's) and on that of commit ``256308b`` (W-2 and W-3).
+The mutant copy changes ``pending_q`` of the drawn channel only, as the drawn netlist does, and the control and the bad relation below show that each method can fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mutant
+     - Runs and results, the same on both versions unless stated
+   * - 101
+     - The equivalence checker, with the synthesized mutant against the original's reference, free registers and both designs reset, found outputs that differ: ``fc_req_xoff[9]`` in cycle 730 (``664a53a``) and ``fc_req_xoff[46]`` in cycle 752 (``256308b``). A control mutant whose revoke leaves ``pending_q`` at 0 differed in cycle 1,350.
+   * - 110
+     - The equivalence checker gave no answer in 1,800 s, with the mutant on every channel and on channel 11 alone (``664a53a``), and found no relation between the two designs' registers. A simulation of the two modules, with channels 0 to 2 holding XON and open packets, a completion that leaves no room, channel 11 granted when the chunks return and at its cap one cycle later, and channel 12 waiting, shows ``fc_req_xoff[12]`` clear 64 cycles later in the mutant in 2 of 128 phases of the grant against the tick, on both versions.
+   * - 5
+     - The equivalence checker gave no answer in 1,800 s with the mutant on channel 36 (``664a53a``), and found no relation between the two designs' registers. Yosys with ABC's ``pdr``, standing in for it, then proved a miter of the two modules, channel 36 mutated, every input free and three cycles of reset, whose one property is that ``fc_req_xoff`` agrees and the two states keep this relation: every other register equal, and for channel 36 equal XOFF flags, the original's ``pending_q`` 0 and ``may_start_q`` 1 with equal timers in XON, equal timers and ``may_start_q`` while the original is pending, and otherwise the original's timer at 0, both ``may_start_q`` at 0 and the mutant's timer at most 5. It proved in 118 s (``664a53a``) and 121 s (``256308b``). The same miter with the relation's last term turned false failed at once.
+
+The harnesses are kept outside the repository.
 
 Known misses
 ============
@@ -556,5 +643,6 @@ Known misses
 - No run drives ``scan_en``. Scan shift is covered by its own simulation.
 - The rates of ``short`` (partition 2) and of the held-channel part of ``xoff`` are compared only with each other or printed, because the specification gives no figure for them.
 - The case of chunk 37 at the end of ``admission`` rests on the allocator's order, which the specification does not state. If the order changes, the case still passes but no longer holds chunk 37 while walks end on it.
+- The first grants after a reset are judged only in partitions without traffic since the reset, which with seed 1 on commit ``53a9c13`` were 0 to 4 partitions a run, and none in ``workload``, ``faults``, ``reset_core``, ``reset_axi`` and ``short``, whose traffic starts at once.
 - The lane sweep at the end of ``replay`` has the far end send on channels that our calendar holds in XOFF, which the far end's rule forbids, and each packet's one chunk keeps the buffer from filling. The sweep shows that every lane's XON reaches every channel, but not that its XOFF does.
 - The check that a channel with an open packet is put in XOFF only at its cap judged 1 case in ``workload`` and 3 in ``xoff`` on the unmutated RTL.
