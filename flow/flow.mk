@@ -215,8 +215,9 @@ CTS_BUFFERS := BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW := 40
 # SRAM clock pins lead their input registers by this much at the fast corner, behind buffers of their own.
-# The lead grows by about two thirds at the slow corner, so 42 ps and a tolerance of 8 keep it under 100 ps there.
-CTS_MEMORY_LEAD := 42
+# Routing moves the routed lead by -4 to +17 ps from the placed one, and the slow corner's is 1.6 to 1.9 times the fast
+# corner's, so 30 ps puts it near the plan's 50 ps at the slow corner and under 100 ps at worst.
+CTS_MEMORY_LEAD := 30
 CTS_MEMORY_SCENE := FF
 CTS_MEMORY_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MEMORY_REACH := 100
