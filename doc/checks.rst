@@ -110,6 +110,7 @@ Every bit must reach the chain's ``scan_out`` exactly the chain's length later, 
 ``scan_in`` changes after the falling edge and ``scan_out`` is sampled before the rising edge, so that a chain led by falling-edge flops has the same latency as one without.
 The kit's RVT cell models stand in for all three threshold flavours, which share their function, and the project's own models stand in for the SRAMs.
 On a failure the check tells you the length and polarity that the chain's output does match, if any.
+It also fails when a scan flop of the netlist stands in no chain, except the spare flops (``eco_spare_*``), which are meant to stay out of every chain until an ECO uses them.
 The top's run reads the partition's netlist for its four copies and the bench's PHY model, and checks the top's own 8 chains (ports 0 to 7).
 The 32 partition chains are checked on the partition's netlist, not yet through the top's ports 8 to 39.
 
