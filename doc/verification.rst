@@ -199,7 +199,7 @@ Runs
      - DR-8, DR-10
      -
    * - ``admission``
-     - 2,048-byte packets opened on all 64 channels of partition 3 at once, one 256-byte burst per channel in turn, 96 packets in all. Every packet must arrive. Then partition 0's cluster holds ``req_ready`` at 0 while 256-byte packets fill the partition, after which every channel of partition 0 gets one packet over 2,048 bytes, which must be dropped and counted, and ``STATUS`` must show every chunk free after the drain. Last, chunk 37 of partition 2's pending buffer is held in use while walks end on it (see below).
+     - 2,048-byte packets opened on all 64 channels of partition 3 at once, one 256-byte burst per channel in turn, 96 packets in all. Every packet must arrive. Then partition 0's cluster holds ``req_ready`` at 0 while 256-byte packets fill the partition, after which every channel of partition 0 gets one packet over 2,048 bytes, which must be dropped and counted, and ``STATUS`` must show every chunk free after the drain. Last, held returns fill the pending buffer of partition 2 up to chunk 35 and then that of partition 0 up to chunk 53, while short returns pass beside them (see below).
      - R2-1
      -
    * - ``replay``
@@ -235,13 +235,16 @@ Runs
      - W-3, C-9
      - ``one_channel_gbps``
 
-The end of ``admission`` loads chunk 37 of an idle partition's pending buffer while walks end on it.
-The allocator takes the lowest free chunk of each parity in turn, so four 2,048-byte packets whose 2,112-byte returns are held in XOFF take chunks 0 to 35 of the pending buffer of partition 2, which no other traffic of the run touches.
-A packet with a return of two chunks then takes 36 and 37 and links 36 to 37, and every later return of one chunk in 36 ends its walk on that link.
-A fifth return, held in XOFF, takes chunk 37, and two more returns of one chunk each follow, the second of which must not be given chunk 37 again.
-The held returns must arrive intact after the release.
+The end of ``admission`` fills the pending buffer of an idle partition with held returns, first in partition 2 and then in partition 0, while short returns come and go beside them.
+The allocator takes the lowest free chunk of each parity in turn, so 2,048-byte packets whose 2,112-byte returns are held in XOFF take the pending buffer from chunk 0.
+Four of them take chunks 0 to 35 of partition 2, and six take chunks 0 to 53 of partition 0, which no other traffic of the run touches at that time.
+Before each fill ``STATUS`` must show all 64 pending chunks free and no tag in use, and once the long returns have arrived it must show 9 chunks fewer for each of them.
+A packet with a return of two chunks then takes the next two chunks (36 and 37 in partition 2) and links them, and every later return of one chunk in the first of them ends its walk on that link.
+One more return, held in XOFF, takes the second, and two more returns of one chunk each follow.
+None of these returns may be given a chunk that a held return occupies, and the held returns must arrive intact after the release.
 Each long packet is held only once its request has been seen, so that it takes its channel's own place rather than the shared pool (Wrangell-ILKN Specification, section Cipher requests).
-The order of the allocator is not part of the specification, so a change to it leaves this case passing without reaching chunk 37.
+Six own places of 9 chunks leave 10 chunks for the short returns.
+The order of the allocator is not part of the specification, so a change to it leaves this case passing without reaching chunks 37 and 53.
 
 The end of ``replay`` checks that each lane of the calendar reaches every channel of its block (Wrangell-ILKN Specification, sections Deframer and Flow control).
 While every burst has four data words, each control word advances the calendar slot by one and its word slot by one, so every slot stays in the same word slot of the group, and an 8-byte packet moves every slot on by one word slot.
@@ -525,8 +528,19 @@ Mutants
 -------
 
 Mutants come from ``signoff run signoff/wrangell_part.toml --only mutants``, which runs them from an all-ones start.
-The partition's draw over all modules caught 26 of 30 (bar 26), against 22 of 30 with the bench of commit ``59f4355``, and the draw in control logic 19 of 20 (bar 14), with one more proved equivalent.
-The holds of ``faults`` caught the two reassembly parity mutants and bit 4 of a queued channel, and the XOFF of a whole partition in ``xoff`` caught the block compare of egress's view.
+The partition's mutants are placed in partition 0 of the top (``dut.u_part0``), and the other three partitions keep the RTL.
+On the RTL with the changes for W-2 and W-3, ``signoff run signoff/wrangell_part.toml --only mutants -j 4`` with this bench caught 25 of 30 over all modules (83%, bar 85%, so 26 are needed) and 19 of 20 in control logic (95%, bar 70%), with one more proved equivalent.
+The same command with the bench before the held returns of partition 0 caught 24 of 30 and 19 of 20, and both runs drew the same mutants.
+The holds of ``faults`` caught the reassembly parity mutants (5 and 20) and a mutant of ``cipher_rsp``'s tag-change logic (4), and the XOFF of a whole partition in ``xoff`` caught the block compare of egress's view (28).
+
+With this bench ``signoff run signoff/wrangell.toml --only bench -j 4`` passed all twelve runs and ``signoff run signoff/wrangell_part.toml --only bench -j 4`` all eleven, each with seed 1, and ``admission`` also passed with seeds 2 and 3 (28,879 and 32,711 cycles, against 29,137 with seed 1).
+The partition's run noted that its eleven runs took 45 s in all, above the 40 s past which the gate-level and mutant checks slow down, although no run took more than 7.5 s.
+
+The new catch is mutant 3, the free of chunk 53 in ``pend_alloc`` inverted.
+The mutant marks chunk 53 free in every cycle in which no walk frees it, so a held return that has taken chunk 53 loses it at once.
+The held returns of partition 0 at the end of ``admission`` take chunks 0 to 53, and the next return of two chunks is then given chunk 53 again and writes over it.
+The held 2,112-byte return of channel 37 therefore left with another packet's bytes ("TX channel 37: a packet of 2112 bytes matches no packet due there"), and ``OUT_PACKETS`` of partition 0 read 40 against 38.
+
 The survivors are these:
 
 .. list-table::
@@ -535,15 +549,17 @@ The survivors are these:
 
    * - Mutant
      - Why it survives
-   * - ``admission``: ``revoke_chan[5]`` inverted in the timer's logic
+   * - 1, ``cipher_req``: the eligible flag of order queue entry 36 reads the held flag of entry 4 (address bit 5 inverted)
+     - It differs only while entry 36 is the oldest eligible packet, that is with at least 37 completed packets waiting for their requests and the 36 oldest all of channels at their pending cap or parked for the shared pool. The held packet then stays eligible, and by reasoning on the RTL it is selected again and committed a second time, which the scoreboard would fail as a duplicate. No run builds that queue, and no directed case for it has been written. Admission lets about 48 chunks at most be handed on while one channel holds XON, and each waiting packet holds a chunk. With 16 tags at most 4 channels can be at their cap, and a channel at its cap or held back adds at most two packets.
+   * - 2, ``admission``: ``revoke_chan[5]`` inverted in the timer's logic
      - It only stops the timer of channel 5 from clearing when its XOFF becomes effective. Nothing reads that timer until a grant clears it, because the idle compare is masked in XOFF and the effect compare needs a revoke, which clears the timer too. By this reasoning it changes no output, but the proof did not finish.
-   * - ``tag_table``: bit 4 of the allocated tag stuck at 0
+   * - 19, ``tag_table``: bit 4 of the allocated tag stuck at 0
      - Tags run 0 to 15, so it changes nothing.
-   * - ``ingress``: ``open_q[46]`` stuck at 0 in ``open_after``
+   * - 23, ``ingress``: ``open_q[46]`` stuck at 0 in ``open_after``
      - It lowers ``IN_ABORT_DROPS`` by one when an abort finds a packet of channel 46 of a partition surely open, which did not happen in ``faults``.
-   * - ``tag_table``: the block compare inverted for channel 26 in ``fc_hit``
+   * - 29, ``tag_table``: the block compare inverted for channel 26 in ``fc_hit``
      - It only sets the view that a packet of channel 26 takes when it is allocated, which the next update of its block corrects within 16 cycles. A packet returns later than that, so egress never acts on the wrong view.
-   * - ``admission``: ``EFFECT_TICKS`` one tick shorter (control draw)
+   * - 107, ``admission``: ``EFFECT_TICKS`` one tick shorter (control draw)
      - It moves the end of the XOFF grace period by 64 cycles, which no port shows within the specification's range.
 
 The top's draw with this bench (``signoff run signoff/wrangell.toml --only mutants -j 3``) caught 28 of 30 (93%, bar 85%) and 17 of 20 in control logic (85%, bar 70%), against 27 and 16 with the bench before the RX reference and the directed cases below and 22 and 12 before that.
@@ -642,7 +658,9 @@ Known misses
 - The order of an AXI read and write arriving in one cycle is checked only for a handle register.
 - No run drives ``scan_en``. Scan shift is covered by its own simulation.
 - The rates of ``short`` (partition 2) and of the held-channel part of ``xoff`` are compared only with each other or printed, because the specification gives no figure for them.
-- The case of chunk 37 at the end of ``admission`` rests on the allocator's order, which the specification does not state. If the order changes, the case still passes but no longer holds chunk 37 while walks end on it.
+- The held returns at the end of ``admission`` rest on the allocator's order, which the specification does not state. If the order changes, the case still passes but no longer holds chunk 37 while walks end next to it, or chunk 53 while later returns are allocated.
+- No run builds an order queue in ``cipher_req`` with 37 completed packets waiting and the 36 oldest ineligible, so mutant 1 of the partition's draw survives (Mutants). The duplicate commit that it would cause comes from reasoning on the RTL and has not been seen in a run.
+- The checks of ``STATUS`` before and during the held returns at the end of ``admission`` have not been seen to fail. Mutant 3 leaves the reserved count unchanged, and it is caught by the scoreboard instead.
 - The first grants after a reset are judged only in partitions without traffic since the reset, which with seed 1 on commit ``53a9c13`` were 0 to 4 partitions a run, and none in ``workload``, ``faults``, ``reset_core``, ``reset_axi`` and ``short``, whose traffic starts at once.
 - The lane sweep at the end of ``replay`` has the far end send on channels that our calendar holds in XOFF, which the far end's rule forbids, and each packet's one chunk keeps the buffer from filling. The sweep shows that every lane's XON reaches every channel, but not that its XOFF does.
 - The check that a channel with an open packet is put in XOFF only at its cap judged 1 case in ``workload`` and 3 in ``xoff`` on the unmutated RTL.

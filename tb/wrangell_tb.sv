@@ -1483,7 +1483,8 @@ module wrangell_tb;
       cycles(100);
     wait (fill_done);
     drain(4000);
-    hold_pending_chunk(2);
+    hold_pending_chunk(2, 4);
+    hold_pending_chunk(0, 6);
   endtask
 
   // Wait for a channel of the partition that admission has in XON and the far end does not hold, other than those
@@ -1548,35 +1549,53 @@ module wrangell_tb;
     cycles(40);
   endtask
 
-  // Keep chunk 37 of an idle partition's pending buffer held while walks end on it. The allocator takes the lowest
-  // free chunk of each parity in turn, so four held returns of 9 chunks take chunks 0 to 35, a return of 2 chunks
-  // then links 36 to 37, and every later return of one chunk in 36 ends its walk on that link. A return held in
-  // XOFF takes 37, and the one-chunk returns after it must not be given 37 as well. Each long packet is held only
-  // once it has been requested, so that it takes its channel's own place rather than the shared pool.
-  task automatic hold_pending_chunk(int part);
+  // Fill an idle partition's pending buffer from chunk 0 with held returns, and let short returns come and go beside
+  // them. The allocator takes the lowest free chunk of each parity in turn, so held returns of 9 chunks take chunks 0
+  // to 9 x longs - 1. A return of 2 chunks then takes the next two and links them, every later return of one chunk in
+  // the first ends its walk on that link, and a return held in XOFF takes the second. No later return may be given a
+  // chunk that a held return still occupies. Each long packet is held only once it has been requested, so that it
+  // takes its channel's own place rather than the shared pool. With four long packets the walks end next to chunk 37,
+  // and six fill the buffer up to chunk 53, the last odd chunk that the held returns take.
+  localparam int PENDING_CHUNKS = 64;
+  localparam int LONG_RETURN_CHUNKS = 9;
+
+  task automatic hold_pending_chunk(int part, int longs);
     int held[$];
     packet p;
     int returns;
-    note($sformatf("admission: chunk 37 of partition %0d's pending buffer held while walks end next to it", part));
+    logic [31:0] status;
+    note($sformatf("admission: partition %0d's pending buffer held up to chunk %0d while short returns pass", part,
+                   LONG_RETURN_CHUNKS * longs - 1));
     expand_fixed = 64;
     interleave = 0;
     max_open = 1;
     returns = part_returns[part];
-    for (int i = 0; i < 5; i++) begin
-      if (i == 4) begin
-        wait_returns(part, returns + 4);
+
+    // check that the whole pending buffer is free, so that the chunks are taken from 0
+    read_reg(part_addr(part, PART_STATUS), status);
+    if (status[14:8] != 7'(PENDING_CHUNKS) || status[21:16] != 0)
+      fail($sformatf("partition %0d has %0d pending chunks free and %0d tags in use before the held returns, not 64 and 0",
+                     part, status[14:8], status[21:16]));
+
+    for (int i = 0; i <= longs; i++) begin
+      if (i == longs) begin
+        wait_returns(part, returns + longs);
+        read_reg(part_addr(part, PART_STATUS), status);
+        if (status[14:8] != 7'(PENDING_CHUNKS - LONG_RETURN_CHUNKS * longs))
+          fail($sformatf("partition %0d has %0d pending chunks free with %0d returns of 9 chunks held, not %0d", part,
+                         status[14:8], longs, PENDING_CHUNKS - LONG_RETURN_CHUNKS * longs));
         send_one(part, held, 300);
         send_one(part, held, 100);
       end
-      start_one(part, held, i < 4 ? 2048 : 100, p);
+      start_one(part, held, i < longs ? 2048 : 100, p);
       if (p == null)
         return;
       held.push_back(p.chan);
-      for (int waited = 0; waited < 2000 && i < 4 && !p.requested; waited++)
+      for (int waited = 0; waited < 2000 && i < longs && !p.requested; waited++)
         cycles(1);
       set_far_xoff(p.chan, 1);
     end
-    wait_returns(part, returns + 7);
+    wait_returns(part, returns + longs + 3);
     send_one(part, held, 100);
     send_one(part, held, 100);
     foreach (held[i])
