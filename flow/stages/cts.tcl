@@ -72,7 +72,8 @@ foreach pass {1 2} {
   set target [expr {$target - ($port_arrival - $link_arrival)}]
 }
 
-# Put a buffer of its own on each input port that meets gates directly, and keep it through repair
+# Put a buffer of its own on each input port that meets gates or flops directly, and keep it through repair
+# A flop's D counts too, because sign-off fails a port that reaches one with no buffer between.
 set port_buffers 0
 foreach port [get_ports -filter "direction == input"] {
   set name [get_full_name $port]
@@ -80,7 +81,7 @@ foreach port [get_ports -filter "direction == input"] {
   set net [get_nets -of $port]
   set direct 0
   foreach pin [get_pins -quiet -of $net -filter "direction == input"] {
-    if {![regexp {^(BUF|INV|HB|SDF|DFF|DHL|DLL)} [get_property [get_cells -of $pin] ref_name]]} { set direct 1 }
+    if {![regexp {^(BUF|INV|HB)} [get_property [get_cells -of $pin] ref_name]]} { set direct 1 }
   }
   if {!$direct} continue
   set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net $net -buffer_name port_buffer -net_name port_net]
