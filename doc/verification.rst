@@ -43,7 +43,7 @@ The far end's transmitter builds the RX word stream one 64-bit word at a time, s
 It sends bursts of at most 256 bytes (a multiple of 32 bytes unless the burst ends its packet), either whole packets or bursts of several open packets in turn.
 It keeps the DUT's TX calendar and starts no new packet on a channel whose XOFF left our TX pins 64 cycles or more before, which is the latest that the specification allows.
 A run can force a control word with Reset Calendar into the next word group, cutting the current burst at a 32-byte boundary, to deliver an XOFF or XON at a chosen cycle.
-A run can also keep the far end from ending packets, so that its open packets stay open, or start the bursts that end packets a given number of cycles apart.
+A run can also keep the far end from ending packets, on every channel or on chosen ones, so that its open packets stay open, or start the bursts that end packets a given number of cycles apart.
 While RX is idle, every word is a control word, and a Reset Calendar placed a few words earlier brings any channel's XOFF into a chosen word slot of a chosen group.
 
 The far end's receiver parses every TX group.
@@ -179,7 +179,7 @@ Runs
      - DR-9, DR-3, DR-4
      - ``xoff_cycles``
    * - ``faults``
-     - Between good traffic of 296 to 700-byte packets, 300 cycles apart: a flipped data bit (CRC24 error), a flipped CRC24 bit, a flipped channel bit of a SOP control word (twice), a flipped SOP bit of a continuing burst, a flipped calendar bit that would give XON to channel 200 held in XOFF, a sync header of 11, bursts of 264 and 320 bytes, a 40-byte burst without EOP, EOP_Format 0001, two data words outside a burst, a SOP on a channel with an open packet, an undefined EOP_Format, a 2,100-byte packet, a flipped CRC24 bit in a control word whose group has already passed on a spine word of its burst, empty bursts with SOP and with EOP, an empty burst inside a packet (legal), and an EOP in a control word that closes no burst. Every 29th cipher request fails with ``rsp_error``, and the cluster sends the bad returns listed above. Then the clusters hold ``req_ready`` at 0 for 1,700 cycles, and a flipped CRC24 bit 1,000 cycles into the hold aborts the open packets while completed ones wait in reassembly (35 to 41 of 64 chunks in use). After it, in a hold of 900 cycles, every channel that admission has in XON gets a 2,100-byte packet, with no abort after them. The waiting packets must arrive intact and every chunk must come back. Checks ``RX_CRC_ERRORS``, ``RX_CTRL_ERRORS``, ``RX_FRAMING_ERRORS``, ``RX_MALFORMED`` and ``RX_ABORTS``.
+     - Between good traffic of 296 to 700-byte packets, 300 cycles apart: a flipped data bit (CRC24 error), a flipped CRC24 bit, a flipped channel bit of a SOP control word (twice), a flipped SOP bit of a continuing burst, a flipped calendar bit that would give XON to channel 200 held in XOFF, a sync header of 11, bursts of 264 and 320 bytes, a 40-byte burst without EOP, EOP_Format 0001, two data words outside a burst, a SOP on a channel with an open packet, an undefined EOP_Format, a 2,100-byte packet, a flipped CRC24 bit in a control word whose group has already passed on a spine word of its burst, empty bursts with SOP and with EOP, an empty burst inside a packet (legal), and an EOP in a control word that closes no burst. Every 29th cipher request fails with ``rsp_error``, and the cluster sends the bad returns listed above. Then the clusters hold ``req_ready`` at 0 for 1,700 cycles, and a flipped CRC24 bit 1,000 cycles into the hold aborts the open packets while completed ones wait in reassembly (35 to 41 of 64 chunks in use). After it, in a hold of 900 cycles, every channel that admission has in XON gets a 2,100-byte packet, with no abort after them. The waiting packets must arrive intact and every chunk must come back. Last, after a drain, the far end holds every channel in XOFF except channel 46 and two random channels of each partition, so that admission grants only those twelve, and sends on each of them all but the last burst of a packet of 296 to 2,048 bytes. While nothing else is sent, it then fails the CRC24 of an idle control word, and each partition's ``IN_ABORT_DROPS`` must rise by exactly its three open packets (Wrangell-ILKN Interface, section Spine protocol). Checks ``RX_CRC_ERRORS``, ``RX_CTRL_ERRORS``, ``RX_FRAMING_ERRORS``, ``RX_MALFORMED`` and ``RX_ABORTS``.
      - DR-6
      - ``xoff_cycles``
    * - ``reset_core``
@@ -528,15 +528,25 @@ Mutants
 -------
 
 Mutants come from ``signoff run signoff/wrangell_part.toml --only mutants``, which runs them from an all-ones start.
-The partition's mutants are placed in partition 0 of the top (``dut.u_part0``), and the other three partitions keep the RTL.
-On the RTL with the changes for W-2 and W-3, ``signoff run signoff/wrangell_part.toml --only mutants -j 4`` with this bench caught 25 of 30 over all modules (83%, bar 85%, so 26 are needed) and 19 of 20 in control logic (95%, bar 70%), with one more proved equivalent.
-The same command with the bench before the held returns of partition 0 caught 24 of 30 and 19 of 20, and both runs drew the same mutants.
+The check names partition 0 of the top (``dut.u_part0``) as the place of the partition's mutants, but its bench compiles the mutated netlist as the only ``wrangell_part``, so all four partitions carry the mutant (see mutant 23 below).
+On the RTL with the changes for W-2 and W-3, ``signoff run signoff/wrangell_part.toml --only mutants -j 4`` with this bench caught 26 of 30 over all modules (87%, bar 85%) and 19 of 20 in control logic (95%, bar 70%), with one more proved equivalent.
+The check still fails, but only on its pending row, which no longer matches a failure and must be removed.
+The same command caught 25 of 30 with the bench before the held packets at the end of ``faults``, and 24 of 30 before the held returns of partition 0, with 19 of 20 in control logic each time, and all three runs drew the same mutants.
 The holds of ``faults`` caught the reassembly parity mutants (5 and 20) and a mutant of ``cipher_rsp``'s tag-change logic (4), and the XOFF of a whole partition in ``xoff`` caught the block compare of egress's view (28).
 
-With this bench ``signoff run signoff/wrangell.toml --only bench -j 4`` passed all twelve runs and ``signoff run signoff/wrangell_part.toml --only bench -j 4`` all eleven, each with seed 1, and ``admission`` also passed with seeds 2 and 3 (28,879 and 32,711 cycles, against 29,137 with seed 1).
-The partition's run noted that its eleven runs took 45 s in all, above the 40 s past which the gate-level and mutant checks slow down, although no run took more than 7.5 s.
+With this bench ``signoff run signoff/wrangell.toml --only bench -j 4`` passed all twelve runs and ``signoff run signoff/wrangell_part.toml --only bench -j 4`` all eleven, each with seed 1, with ``faults`` at 18,085 cycles in 4.0 and 4.2 s.
+Both noted that the runs took 42 s in all, above the 40 s past which the gate-level and mutant checks slow down, although no run took more than 7 s.
+``faults`` also passed on its own (``make bench-run``) with seeds 1 to 3, in 21,331, 21,577 and 18,229 cycles, and every partition counted its three held packets at the last abort.
+With the bench before the held packets, ``admission`` passed with seeds 2 and 3 (28,879 and 32,711 cycles, against 29,137 with seed 1).
 
-The new catch is mutant 3, the free of chunk 53 in ``pend_alloc`` inverted.
+The latest catch is mutant 23, ``open_q[46]`` of ``ingress`` stuck at 0 where ``open_after`` is formed.
+The abort count takes channel 46 as closed whenever no word of that channel stands in stage 2, so an abort that finds a packet of channel 46 open counts one packet too few.
+At the end of ``faults`` the far end holds packets open on channel 46 and two other channels of every partition and then fails an idle control word, so no word is in stage 2 at the abort.
+With the mutant, built from the draw's files with the draw's command, ``faults`` failed with seeds 1 to 3 ("IN_ABORT_DROPS of partition 0 rose by 2 at an abort with 3 packets held open"), and the final comparison with the RX reference failed too (10 against 11 in partition 0 with seed 1).
+Partitions 1 to 3 also counted 2 of their 3 held packets, which shows that the mutant stands in every partition of that bench.
+With no mutant the same binary passed with all three seeds.
+
+The catch before it is mutant 3, the free of chunk 53 in ``pend_alloc`` inverted.
 The mutant marks chunk 53 free in every cycle in which no walk frees it, so a held return that has taken chunk 53 loses it at once.
 The held returns of partition 0 at the end of ``admission`` take chunks 0 to 53, and the next return of two chunks is then given chunk 53 again and writes over it.
 The held 2,112-byte return of channel 37 therefore left with another packet's bytes ("TX channel 37: a packet of 2112 bytes matches no packet due there"), and ``OUT_PACKETS`` of partition 0 read 40 against 38.
@@ -555,8 +565,6 @@ The survivors are these:
      - It only stops the timer of channel 5 from clearing when its XOFF becomes effective. Nothing reads that timer until a grant clears it, because the idle compare is masked in XOFF and the effect compare needs a revoke, which clears the timer too. By this reasoning it changes no output, but the proof did not finish.
    * - 19, ``tag_table``: bit 4 of the allocated tag stuck at 0
      - Tags run 0 to 15, so it changes nothing.
-   * - 23, ``ingress``: ``open_q[46]`` stuck at 0 in ``open_after``
-     - It lowers ``IN_ABORT_DROPS`` by one when an abort finds a packet of channel 46 of a partition surely open, which did not happen in ``faults``.
    * - 29, ``tag_table``: the block compare inverted for channel 26 in ``fc_hit``
      - It only sets the view that a packet of channel 26 takes when it is allocated, which the next update of its block corrects within 16 cycles. A packet returns later than that, so egress never acts on the wrong view.
    * - 107, ``admission``: ``EFFECT_TICKS`` one tick shorter (control draw)
@@ -664,3 +672,4 @@ Known misses
 - The first grants after a reset are judged only in partitions without traffic since the reset, which with seed 1 on commit ``53a9c13`` were 0 to 4 partitions a run, and none in ``workload``, ``faults``, ``reset_core``, ``reset_axi`` and ``short``, whose traffic starts at once.
 - The lane sweep at the end of ``replay`` has the far end send on channels that our calendar holds in XOFF, which the far end's rule forbids, and each packet's one chunk keeps the buffer from filling. The sweep shows that every lane's XON reaches every channel, but not that its XOFF does.
 - The check that a channel with an open packet is put in XOFF only at its cap judged 1 case in ``workload`` and 3 in ``xoff`` on the unmutated RTL.
+- The held packets at the end of ``faults`` are aborted while no word of any channel is in the partitions. An abort that arrives with a word of another channel finds particular channels open only by the load of the run's earlier aborts, where the RX reference judges the count.

@@ -436,13 +436,15 @@ package tb_pkg;
   endfunction
 
   // While hold_eop is set, the far end starts no burst that would end a packet, so its open packets stay open,
-  // and otherwise it starts such bursts at least eop_spacing cycles apart.
+  // and otherwise it starts such bursts at least eop_spacing cycles apart. hold_eop_chan does the same for one
+  // channel.
   bit hold_eop;
+  bit hold_eop_chan[256];
   int eop_spacing;
   longint last_eop_start = -100000;
 
-  function automatic bit eop_held(int remaining);
-    return (hold_eop || cycle - last_eop_start < eop_spacing) && remaining <= burst_limit;
+  function automatic bit eop_held(int chan, int remaining);
+    return (hold_eop || hold_eop_chan[chan] || cycle - last_eop_start < eop_spacing) && remaining <= burst_limit;
   endfunction
 
   // Pick a new packet from the start queue, keeping the queue's order within each channel.
@@ -451,7 +453,7 @@ package tb_pkg;
     for (int i = 0; i < start_q.size(); i++) begin
       packet p;
       p = start_q[i];
-      if (!seen[p.chan] && open_pkt[p.chan] == null && !channel_blocked(p.chan) && !eop_held(p.len)) begin
+      if (!seen[p.chan] && open_pkt[p.chan] == null && !channel_blocked(p.chan) && !eop_held(p.chan, p.len)) begin
         start_q.delete(i);
         return p;
       end
@@ -466,7 +468,7 @@ package tb_pkg;
     sop = 0;
     if (!interleave && cur_pkt != null)
       if (open_pkt[cur_pkt.chan] == cur_pkt)
-        return eop_held(cur_pkt.len - open_offset[cur_pkt.chan]) ? -1 : cur_pkt.chan;
+        return eop_held(cur_pkt.chan, cur_pkt.len - open_offset[cur_pkt.chan]) ? -1 : cur_pkt.chan;
     if (open_list.size() < max_open) begin
       p = take_new_packet();
       if (p != null) begin
@@ -481,7 +483,7 @@ package tb_pkg;
       int chan;
       chan = open_list.pop_front();
       open_list.push_back(chan);
-      if (!eop_held(open_pkt[chan].len - open_offset[chan]))
+      if (!eop_held(chan, open_pkt[chan].len - open_offset[chan]))
         return chan;
     end
     return -1;

@@ -961,6 +961,126 @@ module wrangell_tb;
     drain(3000);
   endtask
 
+  // Packets held open before their last burst, on channel 46 and two random channels of every partition
+  localparam int HELD_PER_PARTITION = 3;
+  localparam int HELD_OPEN_LIMIT = 3000;
+  localparam int HELD_IDLE_LIMIT = 2000;
+
+  function automatic string channel_list(int chans[$]);
+    string text;
+    foreach (chans[i])
+      text = {text, i > 0 ? ", " : "", $sformatf("%0d", chans[i])};
+    return text;
+  endfunction
+
+  function automatic bit held_open(int chan);
+    return open_pkt[chan] != null && eop_held(chan, open_pkt[chan].len - open_offset[chan])
+           && !(cur_burst && cur_pkt == open_pkt[chan]);
+  endfunction
+
+  // Fail an idle control word while the far end holds packets open on chosen channels and sends nothing else.
+  // The abort drops every packet open in every partition (Wrangell-ILKN Interface, section Spine protocol), so
+  // each partition's IN_ABORT_DROPS must rise by exactly its held packets.
+  task automatic abort_held_packets();
+    int held[$];
+    int missing[$];
+    int expected[4];
+    logic [31:0] drops_before[4];
+    logic [31:0] space_before[4];
+    logic [31:0] drops;
+    logic [31:0] space;
+    longint limit;
+    bit all_open;
+
+    // choose the channels
+    for (int p = 0; p < 4; p++) begin
+      held.push_back(64 * p + 46);
+      while (held.size() < HELD_PER_PARTITION * (p + 1)) begin
+        int c;
+        c = 64 * p + rand_below(64);
+        if (!(c inside {held}))
+          held.push_back(c);
+      end
+    end
+    for (int p = 0; p < 4; p++)
+      read_reg(part_addr(p, PART_IN_SPACE_DROPS), space_before[p]);
+
+    // Drain first, because a packet of a channel held in XOFF would keep its chunks and the room that grants need.
+    note("faults: draining before the held packets");
+    drain(3000);
+
+    // Hold every other channel in XOFF at the far end, so that admission grants only the chosen ones, and queue a
+    // packet of 296 to 2,048 bytes on each of them.
+    note($sformatf("faults: every channel in XOFF but %s, which get a packet each that stays open",
+                   channel_list(held)));
+    for (int c = 0; c < 256; c++)
+      fe_xoff[c] = !(c inside {held});
+    xoff_events++;
+    send_calendar_now();
+    foreach (held[i]) begin
+      hold_eop_chan[held[i]] = 1;
+      queue_packet(held[i], 296 + rand_below(1753));
+    end
+    max_open = held.size() + 3;
+
+    // wait until every chosen channel has sent all but the last burst of its packet
+    limit = cycle + HELD_OPEN_LIMIT;
+    all_open = 0;
+    while (cycle < limit && !all_open) begin
+      cycles(16);
+      all_open = 1;
+      foreach (held[i])
+        all_open &= held_open(held[i]);
+    end
+    foreach (held[i])
+      if (!held_open(held[i]))
+        missing.push_back(held[i]);
+    if (missing.size() > 0)
+      fail($sformatf("faults: channels %s had no packet held open after %0d cycles", channel_list(missing),
+                     HELD_OPEN_LIMIT));
+
+    // wait until the far end sends only idle control words
+    for (int p = 0; p < 4; p++)
+      read_reg(part_addr(p, PART_IN_ABORT_DROPS), drops_before[p]);
+    limit = cycle + HELD_IDLE_LIMIT;
+    while (cycle < limit && (open_list.size() != held.size() - missing.size() || cur_burst))
+      cycles(1);
+    if (cycle >= limit)
+      fail($sformatf("faults: the far end still sent other packets %0d cycles after the held ones were open",
+                     HELD_IDLE_LIMIT));
+
+    // fail the next control word
+    expected = '{default: 0};
+    foreach (open_list[i])
+      expected[open_list[i] / 64]++;
+    note($sformatf("faults: FAULT_CW_CRC with %0d/%0d/%0d/%0d packets held open", expected[0], expected[1],
+                   expected[2], expected[3]));
+    fault_q.push_back(FAULT_CW_CRC);
+    cycles(100);
+    if (fault_q.size() > 0)
+      fail($sformatf("fault %s found no place to go", fault_q[0].name()));
+    fault_q.delete();
+
+    // A held packet dropped for space is no longer open, so the count may be lower by those drops.
+    for (int p = 0; p < 4; p++) begin
+      read_reg(part_addr(p, PART_IN_ABORT_DROPS), drops);
+      read_reg(part_addr(p, PART_IN_SPACE_DROPS), space);
+      note($sformatf("faults: partition %0d counted %0d aborted packets", p, drops - drops_before[p]));
+      if (int'(drops - drops_before[p]) > expected[p]
+          || int'(drops - drops_before[p]) < expected[p] - int'(space - space_before[p]))
+        fail($sformatf("IN_ABORT_DROPS of partition %0d rose by %0d at an abort with %0d packets held open", p,
+                       drops - drops_before[p], expected[p]));
+    end
+
+    // release every channel, and let the deframer discard the last bursts of the held packets
+    foreach (held[i])
+      hold_eop_chan[held[i]] = 0;
+    for (int c = 0; c < 256; c++)
+      fe_xoff[c] = 0;
+    send_calendar_now();
+    max_open = 3;
+  endtask
+
   // faults: control-word faults, CRC24 errors and malformed bursts between good traffic
   task automatic run_faults();
     fault_t plan[$];
@@ -1031,6 +1151,9 @@ module wrangell_tb;
     join
     feed_stop = 0;
     fe_xoff[watched] = 0;
+
+    // Last, abort packets held open on chosen channels while nothing else is sent.
+    abort_held_packets();
     note("faults: draining");
     drain(3000);
     note($sformatf("faults: %0d failed control words, %0d framing errors, %0d packets aborted, %0d cipher errors",
