@@ -16,6 +16,10 @@ def main():
     digest = hashlib.sha256()
     for name in args.inputs:
         path = pathlib.Path(name)
+        # Hash a name inside the checkout relative to it, so that another checkout's path is no change
+        resolved = path.resolve()
+        if resolved.is_relative_to(pathlib.Path.cwd().resolve()):
+            name = str(resolved.relative_to(pathlib.Path.cwd().resolve()))
         digest.update(name.encode() + b"\0")
         with path.open("rb") as data:
             for block in iter(lambda: data.read(1 << 20), b""):
