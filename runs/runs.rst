@@ -286,3 +286,69 @@ Records of the runs that decided something stand beside this table.
      - 0
      - 11,275
      - ``signoff_top_2.rst``
+   * - sign-off (whole)
+     - ``fea0ef3``
+     - partition
+     - SIGNOFF FAIL: mutants, die area
+     - +43.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     -
+     - ``signoff_closure.rst``
+   * - flow, SRAM clock lead 42 ps
+     - ``96c3b3f``
+     - partition
+     - GDS; ``make checks`` FAIL on the SRAM clock lead (110.2 ps at SS)
+     - +34.2 (flow)
+     - 0
+     - +5.5 (flow)
+     - 0
+     - 0
+     -
+     - ``signoff_closure.rst``
+   * - sign-off (whole)
+     - ``5a9bf10``
+     - partition
+     - SIGNOFF FAIL: electrical (one unbuffered input port); mutants open
+     - +78.9
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 8,824
+     - ``signoff_closure.rst``
+   * - sign-off (whole)
+     - ``8002609``
+     - partition
+     - SIGNOFF OPEN: mutants (25 of 30 with that commit's bench)
+     - +76.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,824
+     - ``signoff_closure.rst``
+   * - flow, after ECO
+     - ``8002609``
+     - top
+     - GDS
+     - +28.7 (flow)
+     - 0
+     - +5.1 (flow)
+     - 0
+     - 0
+     - 11,594
+     - ``signoff_closure.rst``
+   * - sign-off (whole)
+     - ``ee34e93``
+     - top
+     - FAIL on electrical (slew at 28 pins); later checks not ended when recorded
+     - met
+     -
+     - met
+     - 0
+     -
+     -
+     - ``signoff_closure.rst``

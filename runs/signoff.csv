@@ -16,19 +16,21 @@ wrangell,setup_slack_ns,0.039926
 wrangell,synth_cells,47950
 wrangell,timed_endpoints,73832
 wrangell,wire_length_um,930556
-wrangell_part,bench_cycles,10323
-wrangell_part,bench_rx_gbps,244.2
-wrangell_part,bench_tx_gbps,229.8
+wrangell_part,bench_cycles,10049
+wrangell_part,bench_one_channel_gbps,121.4
+wrangell_part,bench_rx_gbps,245
+wrangell_part,bench_tx_gbps,242.8
 wrangell_part,bench_xoff_cycles,16
-wrangell_part,cell_area_um2,8585.49
+wrangell_part,bench_xoff_worst_cycles,16
+wrangell_part,cell_area_um2,8824.01
 wrangell_part,core_area_um2,36358.8
 wrangell_part,die_area_um2,36358.8
 wrangell_part,excepted_endpoints,0
 wrangell_part,exceptions,1
-wrangell_part,hold_slack_ns,0.00218
+wrangell_part,hold_slack_ns,0.005201
 wrangell_part,period_ns,1
-wrangell_part,power_mw,93.3722
-wrangell_part,setup_slack_ns,0.077322
-wrangell_part,synth_cells,43769
-wrangell_part,timed_endpoints,59578
-wrangell_part,wire_length_um,455965
+wrangell_part,power_mw,93.9473
+wrangell_part,setup_slack_ns,0.076764
+wrangell_part,synth_cells,44622
+wrangell_part,timed_endpoints,60034
+wrangell_part,wire_length_um,483712

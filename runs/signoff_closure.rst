@@ -1,0 +1,117 @@
+Closure runs on the new RTL
+===========================
+
+These runs rebuilt both levels from the RTL with the changes for W-2 to W-5, with spare cells and the top's units placed by region, and signed them off again.
+Each level was built from an empty build folder with ``make gds-part`` and ``make gds-top`` at 8 threads, and each whole run of the sign-off command was made with ``--record`` on a clean checkout of its commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 62
+
+   * - Commit
+     - Level
+     - Verdict
+     - What failed, and what followed
+   * - ``fea0ef3``
+     - partition
+     - SIGNOFF FAIL
+     - Mutants (24 of 30, bar 26) and the goal on ``die_area_um2`` (36,561 um2 against the frozen 36,359). The outline had grown with the new cells; commit ``7ee217b`` fixes it at 149.958 x 242.460 um, and the mutants went to ``signoff/pending``.
+   * - ``96c3b3f``
+     - partition
+     - stopped after ``bench``
+     - Every check that had run passed. ``make checks`` on the same layouts failed the SRAM clock lead (below), so the run was stopped and the partition rebuilt.
+   * - ``5a9bf10``
+     - partition
+     - SIGNOFF FAIL
+     - ``electrical``: one input port, ``crsp_data[127]``, reached its flop with no buffer. Mutants open (24 of 30 with that commit's bench).
+   * - ``8002609``
+     - partition
+     - SIGNOFF OPEN
+     - 27 checks passed, among them DRC, LVS, IR drop and timing at every corner and mode. Mutants were open at 25 of 30 with that commit's bench, then under its pending row. The bench of commit ``ee34e93`` catches 26, and ``--only bench,gatesim,mutants,coverage`` on that commit and the same layout passed all four checks.
+   * - ``8002609``
+     - top
+     - SIGNOFF FAIL (first checks)
+     - ``electrical``: slew over 320 ps at 28 pins at SS and 25 at TT and FF, in both modes. Timing, LVS, equivalence, bench, gate-level runs and coverage passed. DRC, IR drop, mutants and the levels and goals checks had not ended when this record was written.
+
+SRAM clock lead after routing
+-----------------------------
+
+The tree builds each SRAM's clock pin ahead of the registers that launch into it, aimed at the fast corner on placement parasitics.
+On the routed and extracted partition of commit ``96c3b3f`` the slow corner's lead exceeded the checks' bound::
+
+    check_clocks: FAIL memory lead: 10 SRAM clock pins lead the registers that launch into them by 61.8
+      (u_pend_buffer.g_bank[0].u_high.u_macro/clk) to 110.2 ps (u_pend_buffer.g_bank[1].u_low.u_macro/clk); limit 0 to 100 ps
+
+Routing had moved the fast-corner lead by -4 to +17 ps from its aim of 42 ps, and the slow corner's lead was 1.6 to 1.9 times the fast corner's.
+Commit ``5a9bf10`` aims at 30 ps, which puts the slow corner near the plan's 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead on the routed partition
+     - Aim 42 ps (``96c3b3f``)
+     - Aim 30 ps (``5a9bf10``)
+   * - SS
+     - 61.8 to 110.2 ps
+     - 3.9 to 86.3 ps
+   * - FF
+     - 38.1 to 58.5 ps
+     - 17.9 to 47.7 ps
+   * - Partition setup at SS, flow
+     - +34.2 ps
+     - +63.3 ps
+   * - Partition hold at FF, flow
+     - +5.5 ps
+     - +1.5 ps
+
+The register file's read clock now leads by only 3.9 ps at SS, because its launching registers sit close to the root.
+Its inputs still meet hold at every corner, with the buffers that repair adds.
+
+An input port on its flop
+-------------------------
+
+The whole run of commit ``5a9bf10`` failed one item of ``electrical``::
+
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: crsp_data[127]
+
+The clock tree stage gave a buffer of its own to each input port that met gates, and left a port whose loads were flops to hold repair, which in practice put a hold buffer on every such port.
+``crsp_data[127]`` had 1.5 ps of hold in the flow without one, so repair left it, and the same path gave the run's worst hold of 0.09 ps.
+Commit ``8002609`` counts a flop as logic, as the top's rule already did, and 618 input ports now get a buffer before repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed partition, flow's extracted report
+     - ``5a9bf10``
+     - ``8002609``
+   * - Setup at SS
+     - +63.3 ps
+     - +63.9 ps
+   * - Hold at FF
+     - +1.5 ps
+     - +6.2 ps
+
+The top's flow, rebuilt on each partition, ended its ECO at setup +62.3, +13.6 and +28.7 ps at SS and hold +5.1 ps at FF, with no DRC, on the partitions of commits ``96c3b3f``, ``5a9bf10`` and ``8002609``.
+Before its ECO the last had 0.6 ps of hold missing at FF and met setup.
+The partition's timing views were then written again from the same routed partition, whose DEF and GDS kept their checksums, and the top's stages saw new inputs and ran again.
+That top, which the top's whole run judged, ended its ECO at setup +34.1 ps and hold +5.2 ps.
+The earlier views were not kept, so what differed between the two sets was not found.
+
+The partition's stage stamps hash each input's name with its content, and some names are absolute paths.
+A build made from a second checkout into the same build folder therefore counted the stages as changed and ran them again, although nothing had changed but the path.
+
+Not run
+-------
+
+The top's whole run failed one check when this record was written::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 28 pins over; worst rebuffer1829/A 0.4082 ns (at most 0.32),
+              u_tx_merge.g_part[2].g_entry[2].value[164]$_DFF_P_/D 0.3898 ns (at most 0.32)
+
+Every pin over the limit lies on the merge's burst FIFO entries of partition 2, behind buffers named ``rebuffer*`` that the top's ECO added for setup, and the ECO repairs no slew after them.
+The next step is a slew repair in the ECO after its setup repair, judged by ``--only slack,electrical``.
+
+Flat timing across both levels, ``make view-timing`` and a release run from a clean clone were not run on these layouts.
+``.ci/run`` was not run on the last commits.
