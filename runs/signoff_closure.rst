@@ -31,7 +31,7 @@ Each level was built from an empty build folder with ``make gds-part`` and ``mak
    * - ``8002609``
      - top
      - SIGNOFF FAIL (first checks)
-     - ``electrical``: slew over 320 ps at 28 pins at SS and 25 at TT and FF, in both modes. Timing, LVS, equivalence, bench, gate-level runs and coverage passed. DRC, IR drop, mutants and the levels and goals checks had not ended when this record was written.
+     - ``electrical``: slew over 320 ps at 28 pins at SS and 25 at TT and FF, in both modes. Timing, IR drop, routing, LVS, equivalence, bench, gate-level runs and coverage passed. DRC, mutants and the levels and goals checks had not ended when this record was written.
 
 SRAM clock lead after routing
 -----------------------------
