@@ -128,17 +128,9 @@ congestion-top: $(TOP_DIR)/7_global_route.odb $(TOP_DIR)/reports/congestion.png
 TOP_ROUTE_TIME_LIMIT := 3600
 export TOP_ROUTE_TIME_LIMIT
 
-# Nets whose slew passes the target get a buffer halfway along their path, placed clear of the blocks' keep-out ring.
-# The cells' limit is 320 ps. The route stage judges the global routes, which read 10 to 15% below the extracted wires.
-TOP_SLEW_BUFFER := BUFx4_ASAP7_75t_R
-TOP_BLOCK_KEEP_OUT := $(PHY_KEEP_OUT)
-TOP_ROUTE_SLEW_TARGET := 250
-TOP_ECO_SLEW_TARGET := 300
-export TOP_SLEW_BUFFER TOP_BLOCK_KEEP_OUT TOP_ROUTE_SLEW_TARGET TOP_ECO_SLEW_TARGET
-
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/7_global_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/7_global_route.def flow/stages/top_route.tcl $(STAGE_SCRIPTS) flow/slew_buffers.tcl $(TOP_SDC) $(TOP_PART_VIEWS) \
-	  --value "$(FILL_CELLS) $(TOP_ROUTE_TIME_LIMIT) $(TOP_HOLD_MARGIN) $(TOP_CTS_CORNERS) $(TOP_SLEW_BUFFER) $(TOP_BLOCK_KEEP_OUT) $(TOP_ROUTE_SLEW_TARGET)"
+	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/7_global_route.def flow/stages/top_route.tcl $(STAGE_SCRIPTS) $(TOP_SDC) $(TOP_PART_VIEWS) \
+	  --value "$(FILL_CELLS) $(TOP_ROUTE_TIME_LIMIT) $(TOP_HOLD_MARGIN) $(TOP_CTS_CORNERS)"
 
 $(TOP_DIR)/6_route.odb: $(TOP_DIR)/route.stamp
 	$(call run_stage,top_route,$(TOP),$(TOP_DIR)/7_global_route.odb,$(TOP_DIR))
@@ -150,14 +142,9 @@ TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_BUFFER_PERCENT := 2
 export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_BUFFER_PERCENT
 
-# Router calls in the ECO at most, each going on from the last one's wires
-TOP_ECO_ROUTE_CALLS := 3
-export TOP_ECO_ROUTE_CALLS
-
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/6_route.def flow/stages/top_eco.tcl $(STAGE_SCRIPTS) flow/slew_buffers.tcl flow/report_corners.tcl $(TOP_SDC) \
-	  $(TOP_PART_VIEWS) --value "$(FILL_CELLS) $(TOP_ROUTE_TIME_LIMIT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_BUFFER_PERCENT) $(TOP_CTS_CORNERS) \
-	  $(TOP_SLEW_BUFFER) $(TOP_BLOCK_KEEP_OUT) $(TOP_ECO_SLEW_TARGET) $(TOP_ECO_ROUTE_CALLS)"
+	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/6_route.def flow/stages/top_eco.tcl $(STAGE_SCRIPTS) flow/report_corners.tcl $(TOP_SDC) \
+	  $(TOP_PART_VIEWS) --value "$(FILL_CELLS) $(TOP_ROUTE_TIME_LIMIT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_BUFFER_PERCENT) $(TOP_CTS_CORNERS)"
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/eco.stamp
 	$(call run_stage,top_eco,$(TOP),$(TOP_DIR)/6_route.odb,$(TOP_DIR))

@@ -21,13 +21,9 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Buffer the nets whose extracted slew passes the target
+# Repair the setup misses that routing left on long wires, then the hold misses, with the scan enable free as in the earlier repairs
 remove_fillers
 unset_case_analysis [get_ports scan_en]
-set slew_target $::env(TOP_ECO_SLEW_TARGET)
-source $::env(FLOW_SCRIPTS)/slew_buffers.tcl
-
-# Repair the setup misses that routing left on long wires, then the hold misses, with the scan enable free as in the earlier repairs
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_buffer_percent $::env(TOP_ECO_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_missed_only -max_buffer_percent $::env(TOP_ECO_BUFFER_PERCENT)
 
@@ -74,19 +70,14 @@ global_connect
 check_placement -verbose
 global_route -congestion_report_file $::env(FLOW_OUT)/reports/congestion_eco.rpt
 lassign [split $::env(SIGNAL_LAYERS) -] bottom top
+detailed_route -output_drc $::env(FLOW_OUT)/reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+  -droute_time_limit $::env(TOP_ROUTE_TIME_LIMIT) -verbose 1
 set check $::env(FLOW_OUT)/reports/eco_drc_check.rpt
-
-# Call the router again while violations are left, since each call goes on from the last one's wires
-for {set call 1} {$call <= $::env(TOP_ECO_ROUTE_CALLS)} {incr call} {
-  detailed_route -output_drc $::env(FLOW_OUT)/reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_time_limit $::env(TOP_ROUTE_TIME_LIMIT) -verbose 1
-  drt::check_drc -output_file $check
-  set text [open $check]
-  set violations [regexp -all -line {^violation type:} [read $text]]
-  close $text
-  puts "eco: $violations violations by the checker after routing call $call"
-  if {$violations == 0} break
-}
+drt::check_drc -output_file $check
+set text [open $check]
+set violations [regexp -all -line {^violation type:} [read $text]]
+close $text
+puts "eco: $violations violations by the checker"
 
 # Write the final layout before extraction, which drops the router's patches
 source $::env(FLOW_SCRIPTS)/checks.tcl

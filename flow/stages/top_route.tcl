@@ -24,11 +24,6 @@ proc report_timing_corners {file} {
 # Repair the hold misses on the routes, then route the changed nets again; ends that still meet hold keep what the tree stage gave
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-
-# Buffer the nets whose slew on the global routes passes the target, so that detailed routing wires them with the rest
-set slew_target $::env(TOP_ROUTE_SLEW_TARGET)
-source $::env(FLOW_SCRIPTS)/slew_buffers.tcl
-
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -hold_missed_only -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
