@@ -352,3 +352,80 @@ Records of the runs that decided something stand beside this table.
      -
      -
      - ``signoff_closure.rst``
+   * - sign-off (whole)
+     - ``a568a10``
+     - partition
+     - SIGNOFF PASS
+     - +76.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,824
+     - ``signoff_closure.rst``
+   * - flow, ECO slew buffers at the midpoint (uncommitted)
+     - ``a568a10``
+     - top
+     - ECO; 9 shorts left
+     - +34.3 (flow)
+     - 0
+     - +5.1 (flow)
+     -
+     - 9
+     -
+     - ``top_slew.rst``
+   * - flow, ECO slew buffers along the path, router called again (uncommitted)
+     - ``a568a10``
+     - top
+     - ECO stopped at 14 to 15 shorts
+     -
+     -
+     -
+     -
+     - 14
+     -
+     - ``top_slew.rst``
+   * - flow, route-stage slew buffers
+     - ``b7e1c81``
+     - top
+     - route; 4 shorts, 119 load pins over 280 ps
+     -
+     -
+     -
+     -
+     - 4
+     -
+     - ``top_slew.rst``
+   * - flow, ECO with the corner's nets routed afresh (uncommitted)
+     - ``a568a10``
+     - top
+     - GDS not made; 244 load pins over 280 ps
+     - +44.3 (flow)
+     - 0
+     - +4.4 (flow)
+     -
+     - 0
+     -
+     - ``top_slew.rst``
+   * - flow, upper partitions' merge FIFOs in the spine (uncommitted)
+     - ``893cb42``
+     - top
+     - global route, stopped
+     - -297.6 (global route)
+     - -76,930
+     - -59.4 (global route)
+     - 76,112
+     -
+     -
+     - ``top_slew.rst``
+   * - sign-off (whole)
+     - ``893cb42``
+     - top
+     - SIGNOFF FAIL: electrical (slew at 28 pins), mutants (control 13 of 20), SDC audit timed out
+     - +19.6
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 11,728
+     - ``signoff_closure.rst``

@@ -28,10 +28,18 @@ Each level was built from an empty build folder with ``make gds-part`` and ``mak
      - partition
      - SIGNOFF OPEN
      - 27 checks passed, among them DRC, LVS, IR drop and timing at every corner and mode. Mutants were open at 25 of 30 with that commit's bench, then under its pending row. The bench of commit ``ee34e93`` catches 26, and ``--only bench,gatesim,mutants,coverage`` on that commit and the same layout passed all four checks.
-   * - ``8002609``
+   * - ``ee34e93``
      - top
      - SIGNOFF FAIL (first checks)
      - ``electrical``: slew over 320 ps at 28 pins at SS and 25 at TT and FF, in both modes. Timing, IR drop, routing, LVS, equivalence, bench, gate-level runs and coverage passed. DRC, mutants and the levels and goals checks had not ended when this record was written.
+   * - ``a568a10``
+     - partition
+     - SIGNOFF PASS
+     - 28 checks passed, with the bench of commit ``ee34e93`` (mutants 26 of 30, 19 of 20 in control logic) on the layout of ``8002609``, whose DEF and GDS had not changed. Setup +76.8 ps at SS, hold +5.2 ps at FF, the same figures as the run of ``8002609``.
+   * - ``893cb42``
+     - top
+     - SIGNOFF FAIL
+     - The top, rebuilt with the same GDS checksum as the layout of ``ee34e93``, on the partition above. Timing at every corner and mode (setup +19.6 ps at SS, hold +1.0 ps at FF in the shift mode and +3.9 ps in the functional mode), IR drop (1.82%), power, routing, DRC, LVS, equivalence, RTL match, bench, gate-level runs, coverage, crossings, grid and macros passed. ``electrical`` stayed open on slew at 28 pins (``top_slew.rst``). ``mutants`` failed in control logic, 13 of 20 against 14 (26 of 30 overall). ``sdc``, ``exceptions``, ``constrained`` and ``clocks`` gave ERROR: the timing audit at func/SS had not finished after 60 minutes, while the machine also ran a top rebuild at 8 threads and ``make checks``.
 
 SRAM clock lead after routing
 -----------------------------
@@ -101,17 +109,29 @@ The earlier views were not kept, so what differed between the two sets was not f
 The partition's stage stamps hash each input's name with its content, and some names are absolute paths.
 A build made from a second checkout into the same build folder therefore counted the stages as changed and ran them again, although nothing had changed but the path.
 
-Not run
--------
+Open after the last runs
+------------------------
 
-The top's whole run failed one check when this record was written::
+The top's whole run of ``893cb42`` failed on slew::
 
-    FAIL  electrical   7 of 13 items passed
+    OPEN  electrical   7 of 13 items passed
             fail slew/func/SS: 28 pins over; worst rebuffer1829/A 0.4082 ns (at most 0.32),
               u_tx_merge.g_part[2].g_entry[2].value[164]$_DFF_P_/D 0.3898 ns (at most 0.32)
 
-Every pin over the limit lies on the merge's burst FIFO entries of partition 2, behind buffers named ``rebuffer*`` that the top's ECO added for setup, and the ECO repairs no slew after them.
-The next step is a slew repair in the ECO after its setup repair, judged by ``--only slack,electrical``.
+Every pin over the limit lies on nets of partition 2's egress bus to the merge's FIFO entries for that partition.
+The same pins were over the limit before the ECO, so the ECO did not cause them; ``top_slew.rst`` has the diagnosis and the attempts to fix them.
 
-Flat timing across both levels, ``make view-timing`` and a release run from a clean clone were not run on these layouts.
-``.ci/run`` was not run on the last commits.
+The same run failed its mutant draw in control logic and could not finish its SDC audit::
+
+    FAIL  mutants      1 of 2 items passed
+            fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent, 1 set aside)
+    ERROR sdc          0 of 1 items passed
+            error run: openroad had not finished after 60 minutes
+
+The control survivors are 92, 93, 95, 96, 102, 108 and 109, among them the merge's ``head_control[23]`` stuck at 1, and the other survivors 3, 4, 6 and 26, among them the PHY's ``tx_valid`` stuck at 1.
+No test was added for them in these runs.
+The SDC audit is to be run again alone with ``--only sdc,exceptions,constrained,clocks``.
+
+``make checks`` passed on the layouts of both runs, flat timing across both levels included (``flat_timing.rst``).
+``make view-timing`` was not run again: the top's GDS and netlist have the checksums of the views that it timed.
+No release run from a clean clone was made, and ``.ci/run`` was not run on the last commits.

@@ -1,0 +1,86 @@
+Top slew after routing
+======================
+
+The top's whole run of commit ``ee34e93`` failed one check on slew::
+
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 28 pins over; worst rebuffer1829/A 0.4082 ns (at most 0.32),
+              u_tx_merge.g_part[2].g_entry[2].value[164]$_DFF_P_/D 0.3898 ns (at most 0.32)
+            fail slew/func/TT: 25 pins over
+            fail slew/func/FF: 25 pins over
+
+Cause
+-----
+
+The routed layout before the ECO (``6_route.odb``), timed on extracted wires at SS, has the same 55 load pins over 320 ps as the final one.
+The misses therefore come from routing, not from the ECO's setup buffers, as the closure record first assumed.
+Every net over the limit carries partition 2's egress bus from the partition's spine-side pins (x = 222.2 um, y = 112 to 124 um) to the merge's FIFO entries for partition 2, which are placed in the band below the partition (near x = 277 um, y = 84 um).
+The wires run down the spine, round the partition's lower-left corner at (222.0, 105.0) and right under the partition, and the router detours them through the crowded bottom of the spine.
+``net12488``, for example, leaves its driver at (215, 128) to the left on M4 as far as x = 186 um, runs down to y = 73 um on M3 and M5, comes back right and up to y = 100 um at x = 240 um, and only then runs right to its loads.
+The global route's count at the bottom of the lower partition row (y = 105.024 um) has 1,920 nets across the spine on 3,669 free upright tracks (52%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Between pins
+     - Routed
+     - Wire load
+     - Slew at the load
+   * - ``net12488`` (BUFx10 to eight FIFO entries of bit 164)
+     - 106 um
+     - 233 um (M4 106, M5 51, M3 36, M7 20, M2 12, M6 8)
+     - 42.6 fF
+     - 410 ps
+   * - ``_016739_`` (``out_data[233]`` to one buffer)
+     - 99 um
+     - 161 um
+     - 34.1 fF
+     - 444 ps
+
+The figures are from the flow's own timing session on that database at SS, with the design's constraints and the flow's extraction rules.
+
+Attempts
+--------
+
+Four fixes were tried, each judged on the layout it produced, and a fifth at global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Attempt
+     - Slew after it (SS, load pins over 280 ps)
+     - Routing
+     - Timing (flow, extracted)
+   * - 1. The ECO buffers each net over 280 ps (36 nets) at the midpoint between its driver and the middle of its loads, moved out of any block's keep-out ring.
+     - 3 pins, worst 317.7 ps
+     - 9 shorts left at partition 2's lower-left corner after one router call (19 minutes)
+     - setup +34.3 ps, hold +5.1 ps
+   * - 2. As 1, with each buffer halfway along the path round the block's corner, and the router called again while violations remain.
+     - not measured
+     - 14 shorts after the first call, 14 to 15 through the second; stopped
+     - not measured
+   * - 3. The route stage buffers each net over 250 ps on the global routes (62 nets) before detailed routing (commit ``b7e1c81``).
+     - 119 pins, worst 411.9 ps
+     - 4 shorts at the same corner; the stage stopped
+     - not measured
+   * - 4. As 2, and the ECO also takes the wires off every signal net near the corners that the buffered nets turn round (3,593 nets).
+     - 244 pins, worst 417.1 ps
+     - no violation after the second router call
+     - setup +44.3 ps, hold +4.4 ps
+
+A fifth try changed the floorplan and was judged at global route.
+A region under the spine, from y = 116 to 256 um, took the merge's FIFO entries for the upper partitions 1 and 3, whose buses come down the spine, so that the band held only the other two.
+The band's use fell from about 46% to 23%, but the cut at the bottom of the lower partition row then carried 4,711 nets on 3,669 free upright tracks (128%, against 1,920 and 52% before), since both the writes and the reads of those FIFOs crossed it.
+Global routing ended with 76,112 tracks of overflow and setup at -297.6 ps, so the run was stopped there and the change dropped.
+
+Only 7 of the 33 nets over 280 ps after extraction had shown over 280 ps on the global routes, which is why attempt 3 buffered the wrong nets.
+Attempts 1, 2 and 4 ran uncommitted versions of the ECO script on the routed database of commit ``a568a10``.
+Commit ``893cb42`` takes attempt 3 back, so that the flow again builds the layout that routes clean and misses slew at 28 pins.
+
+Every routed attempt left shorts at partition 2's corner or moved the detours to other nets of the same bus.
+The cause lies in the floorplan rather than in any one net: partition 2's 256-bit bus leaves the partition 7 to 20 um above its corner and must cross the bottom of the spine, where the other egress buses, the RX spine's bottom registers and the merge meet, before it turns into the band under the partition.
+A fix must give that area more room before placement, for example by spreading the merge's FIFO entries for partition 2 along the band under the partition with a lower density near the spine, and rebuilding the top from its floorplan.
+That change was not made in this run.
+The miss stays in ``signoff/pending`` under ``wrangell:electrical``.
