@@ -812,10 +812,10 @@ Each reset synchronizer stands beside its reset port.
      - 32%
    * - Spine, foot
      - ``u_rx_spine`` first stage
-     - 166.0 to 218.0
+     - 180.0 to 204.0
      - 105.0 to 114.0
      - 276
-     - 21%
+     - 47%
    * - Spine, lower row
      - ``u_rx_spine`` lower row's stage
      - 180.0 to 204.0
@@ -846,7 +846,10 @@ Registers join a region by their instance name, which the RTL keeps for each uni
 Logic joins the region of the one unit whose registers it feeds, or, where it also feeds pins, register stages or other units, that of the one unit that feeds it, so that the read side of the deframer's queue stays with the deframer and not with the spine stage that it feeds.
 The cells column counts the cells in each region at global placement, with their share of its area, in the run recorded in Top floorplan by region.
 The regions steer global placement only and are dropped before legalization, because the legalizer keeps every other cell out of a region and the buffers of the repairs and the clock tree join none.
+The spine's first stage keeps to the middle 24 um of the spine, like the stages at the rows, so that the spine's edges stay free for the egress buses that come down them.
 Global placement also holds the density to 40% within 12 um of the lower partitions' inner corners at the spine's foot, where their egress turns down into the band, because detailed routing once left 41 violations at the right-hand corner.
+The same cap holds in the band under the right-hand corner, from 20 um left of it to 40 um right of it and 30 um down.
+Partition 2's egress leaves the partition 7 to 20 um above that corner and turns right under the partition to the merge's FIFO entries, and with the band under the corner packed to 60 to 80% the router detoured those nets by up to twice their length, which broke the slew limit at 28 pins (Top slew after routing).
 The last reset stage, which drives the partitions' ``rst_n`` pins, has no region, and it stands in the spine between the rows.
 
 The merge and the framer need less room than their regions give, so the band's right end holds no logic, above y = 50 um from x = 320 um and below it from x = 350 um to the die's edge, about 4,800 um2.

@@ -22,6 +22,9 @@ REGION_STAGE_WIDTH = 24.0
 REGION_REGS_DEPTH = 30.0
 FOOT_CORNER = 12.0
 FOOT_DENSITY = 40
+FOOT_BAND_REACH = 20.0
+FOOT_BAND_WIDTH = 40.0
+FOOT_BAND_DEPTH = 30.0
 
 
 def on_track(value, track, up=True):
@@ -207,7 +210,7 @@ def main():
         ("core_reset", ["u_reset_ctrl.u_core_sync.*"], None, "registers",
          [(strip_left, gap / 2, strip, pin_low - REGION_PIN_REACH - gap / 2)]),
         ("spine_bottom", ["u_rx_spine.bottom_*"], None, "registers",
-         [(spine[0], lower, spine[1], lower + REGION_STAGE_DEPTH)]),
+         [(stage[0], lower, stage[1], lower + REGION_STAGE_DEPTH)]),
         ("spine_lower", ["u_rx_spine.lower_*"], None, "registers",
          [(stage[0], lower + min(ingress), stage[1], lower + max(ingress))]),
         ("spine_upper", ["u_rx_spine.upper_*"], None, "registers",
@@ -221,8 +224,10 @@ def main():
          [(spine[0], row_top + gap, spine[1], height - gap)]),
     ]
     # Keep the spine's foot sparse at the lower partitions' inner corners, where their egress turns down into the band
+    # Keep the band sparse under the right-hand partition's corner too, where that partition's egress turns right
     foot_corners = [(spine_left, lower - FOOT_CORNER, spine_left + FOOT_CORNER, lower + FOOT_CORNER),
-                    (right - FOOT_CORNER, lower - FOOT_CORNER, right, lower + FOOT_CORNER)]
+                    (right - FOOT_CORNER, lower, right, lower + FOOT_CORNER),
+                    (right - FOOT_BAND_REACH, lower - FOOT_BAND_DEPTH, right + FOOT_BAND_WIDTH, lower)]
     for name, _, _, _, boxes in regions:
         for x0, y0, x1, y1 in boxes:
             print(f"top_floorplan: region {name} x {x0:.1f} to {x1:.1f}, y {y0:.1f} to {y1:.1f} ({(x1 - x0) * (y1 - y0):.0f} um2)")

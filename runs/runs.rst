@@ -429,6 +429,17 @@ Records of the runs that decided something stand beside this table.
      -
      -
      - ``top_slew.rst``
+   * - flow, band under partition 2's corner held sparse, spine foot stage narrowed
+     - ``fd514d4`` with the fix
+     - top
+     - GDS; sign-off ``--only slack,electrical``: slack passed, electrical passed every item
+     - +128.0
+     - 0
+     - +0.3 (shift)
+     - 0
+     - 0
+     -
+     - ``top_slew.rst``
    * - sign-off (whole)
      - ``893cb42``
      - top

@@ -88,5 +88,56 @@ Commit ``893cb42`` takes attempt 3 back, so that the flow again builds the layou
 Every routed attempt left shorts at partition 2's corner or moved the detours to other nets of the same bus.
 The cause lies in the floorplan rather than in any one net: partition 2's 256-bit bus leaves the partition 7 to 20 um above its corner and must cross the bottom of the spine, where the other egress buses, the RX spine's bottom registers and the merge meet, before it turns into the band under the partition.
 A fix must give that area more room before placement, for example by spreading the merge's FIFO entries for partition 2 along the band under the partition with a lower density near the spine, and rebuilding the top from its floorplan.
-That change was not made in this run.
-The miss stays in ``signoff/pending`` under ``wrangell:electrical``.
+
+Fix
+---
+
+The placement of commit ``fd514d4`` showed where the room was missing.
+Standard cells filled 80% of the band under the spine's right edge (x = 200 to 222 um, y = 80 to 95 um) and 61% of the band under partition 2's corner (x = 222 to 260 um, y = 84 to 105 um), but only 29% of the spine's foot above them, where the density cap of 40% already held.
+The merge's global placement had packed its cells toward the spine, where three of the four egress buses come down, so the bus of partition 2 found no free vertical tracks where it had to turn down and right.
+
+The seventh try, committed with this record, rebuilds the top from its floorplan with two changes.
+Global placement caps the density at 40% in the band under the right-hand corner as well, from 20 um left of the corner to 40 um right of it and 30 um down, and the spine's first register stage keeps to the middle 24 um of the spine, like the stages at the rows, instead of the spine's full width.
+The merge region, the other units and the partitions stay where they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fd514d4``
+     - With the fix
+   * - Cell area, band under the spine's right edge (x 200 to 222, y 80 to 95 um)
+     - 264 of 330 um2
+     - 138 of 330 um2
+   * - Cell area, band under partition 2's corner (x 222 to 260, y 84 to 105 um)
+     - 484 of 798 um2
+     - 195 of 798 um2
+   * - Global route: overflow at the end, wire, die above 100%
+     - 2 tracks, 1,456,511 um, 2.3%
+     - 0, 1,439,915 um, 0.8%
+   * - Global route: setup at SS (flow)
+     - -62.2 ps
+     - +56.7 ps
+   * - Detailed route: violations, time on 8 threads
+     - 0, about 1,000 s
+     - 0, 1,954 s
+   * - Routed wire of the net to bit 164 of partition 2's FIFO entries
+     - 233.2 um
+     - 59.0 um
+   * - Sign-off slew at SS (``--only slack,electrical``)
+     - 28 pins over, worst 408.2 ps
+     - none over, worst 283.1 ps at ``rebuffer17802/A``
+   * - Sign-off setup at SS, hold at FF
+     - +19.6 ps, +1.0 ps (shift)
+     - +128.0 ps, +0.3 ps (shift)
+
+The figures of ``fd514d4`` come from its release run and from the flow's own reports of the same layout, those of the fix from the flow's reports and from ``signoff run --only slack,electrical`` on the rebuilt top, whose electrical check passed every item and failed only on the pending row, which then had nothing left to cover::
+
+    FAIL  electrical   13 of 14 items passed, 1374 s
+            fail pending/*: nothing fails under the pending row wrangell:electrical: remove the row
+    PASS  slack        30 of 30 items passed, 1377 s
+    figures: period_ns=1 setup_slack_ns=0.12795 hold_slack_ns=0.000279
+
+The row was removed.
+The worst hold path is the same port-budget path as before (``scan_in[7]`` into a reset synchronizer's first stage in shift mode at FF), now 0.3 ps above its limit instead of 1.0 ps.
+The detailed router needed about twice its earlier time, most of it in passes that started with 16 to 36 violations, and ended with none.
