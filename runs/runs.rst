@@ -495,3 +495,36 @@ Records of the runs that decided something stand beside this table.
      - 0
      - 11,728
      - ``release_1.rst``
+   * - sign-off (whole), ``--record``
+     - ``72cdabf``
+     - top
+     - SIGNOFF FAIL: levels (no partition run in the build folder), record (stale pending row); goals open; electrical and the SDC audit passed
+     - +128.0
+     - 0
+     - +2.9 (func), +0.3 (shift)
+     - 0
+     - 0
+     - 11,774
+     - ``signoff_top_3.rst``
+   * - sign-off (whole), ``--record``
+     - ``72cdabf``
+     - partition
+     - SIGNOFF PASS
+     - +76.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,824
+     - ``signoff_top_3.rst``
+   * - sign-off, ``--only power,levels,record --record``
+     - ``f151bb9``
+     - top
+     - power (497.6 mW) and levels passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff_top_3.rst``

@@ -7,15 +7,19 @@ wrangell,bench_tx_gbps,242.8
 wrangell,bench_tx_one_partition_gbps,154.8
 wrangell,bench_xoff_cycles,16
 wrangell,bench_xoff_worst_cycles,16
-wrangell,cell_area_um2,11728.1
+wrangell,cell_area_um2,11773.9
 wrangell,core_area_um2,234247
 wrangell,die_area_um2,234266
-wrangell,hold_slack_ns,0.001048
+wrangell,excepted_endpoints,596
+wrangell,exceptions,9
+wrangell,hold_slack_ns,0.000279
+wrangell,max_delays_ns,1
 wrangell,period_ns,1
-wrangell,power_mw,496.023
-wrangell,setup_slack_ns,0.019643
+wrangell,power_mw,497.579
+wrangell,setup_slack_ns,0.127949
 wrangell,synth_cells,47790
-wrangell,wire_length_um,1.27548e+06
+wrangell,timed_endpoints,73896
+wrangell,wire_length_um,1.27276e+06
 wrangell_part,bench_cycles,10049
 wrangell_part,bench_one_channel_gbps,121.4
 wrangell_part,bench_rx_gbps,245
