@@ -675,6 +675,9 @@ The one-partition run (``+test=one_partition``) offers the same mix on the 64 ch
 
 The one-partition figures still miss 200 Gb/s, and the merge is no longer the cause.
 Egress seldom lacks a credit but often has no releasable packet, and admission holds few of the partition's channels in XON while completed packets wait at the request side behind their channel's pending cap and fill the reassembly buffer (Design review, case C-5).
+Larger sizes alone do not close the gap.
+In scratch runs of the testbench, not kept, a pending cap of 8 or 16, 32 or 48 tags and a shared pool of up to 54 chunks gave 133.7 to 177.9 Gb/s on RX and 157.1 to 181.7 Gb/s on TX, and the pending buffer then filled instead.
+Admission holds so few channels in XON that the traffic of one partition falls on 3 to 5 channels at a time, and each packet then waits for its channel's order behind the cluster's latency.
 
 Protocol models
 ===============
