@@ -528,3 +528,25 @@ Records of the runs that decided something stand beside this table.
      -
      -
      - ``signoff_top_3.rst``
+   * - release run (``make signoff``, ``--release``)
+     - ``dfc8ae9``
+     - partition
+     - SIGNOFF PASS
+     - +76.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,824
+     - ``release_2.rst``
+   * - release run (``make signoff``, ``--release``)
+     - ``dfc8ae9``
+     - top
+     - SIGNOFF FAIL: goals (one partition) only, 30 checks passed
+     - +128.0
+     - 0
+     - +2.9 (func), +0.3 (shift)
+     - 0
+     - 0
+     - 11,774
+     - ``release_2.rst``
