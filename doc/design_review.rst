@@ -184,7 +184,7 @@ Counts of how often a run meets a case come from a probe of the merge and framer
    * - C-5
      - The 200 Gb/s targets of ``+test=one_partition`` were not derived, and the run misses them: RX 145.0 to 157.3 and TX 169.0 to 172.7 Gb/s (seeds 1 to 3). A probe of partition 3 over a 2,500-cycle window of the run found 0.33 to 0.40 channels in XON on average and 6 to 11 grants in 2,500 cycles, 14 to 15 of 64 reassembly chunks unsent, and about 22 completed packets at the request side, 16 of them behind their channel's pending cap. Egress lacked a credit in 26 to 36 cycles and had nothing to send in 860 to 1,006. With admission forced to XON on every channel, RX reached 244 Gb/s but TX stayed at 181 Gb/s with the pending buffer full, and at 180 Gb/s with ``IN_FLIGHT`` = 32 as well. Scratch runs with larger sizes, not kept, missed 200 Gb/s too: ``PENDING_CAP`` of 8 or 16, ``IN_FLIGHT`` of 32 or 48 and a shared pool of up to 54 chunks gave RX 133.7 to 177.9 and TX 157.1 to 181.7 Gb/s (five size sets, seeds 1 to 3). A probe of seed 1 with the present sizes found packets of only 3 to 5 channels in flight, the request link idle in about a third of the cycles while about 20 completed packets waited on those channels, and a tag in flight for about 230 cycles, half of them in the cluster. With the larger sizes the wait moved to the pending buffer, which had 4 to 17 of its 64 chunks unreserved.
      - serious
-     - None in the top. The limits are the partition's admission, which holds few channels in XON while packets wait for their channel's pending cap, and its 64 pending chunks against the cluster model's return latency and the pending buffer's bank conflicts, which held ``crsp_ready`` low in 23% of the cycles. Larger caps and more tags do not reach the rate, because admission lets so few channels carry the traffic that each packet waits behind its channel's order and the pending buffer fills. A fix needs more channels in XON than the reservation of two 2,048-byte packets per channel allows in 64 reassembly chunks, which is an architectural change.
+     - None in the top. The limits are the partition's admission, which holds few channels in XON while packets wait for their channel's pending cap, and its 64 pending chunks against the cluster model's return latency and the pending buffer's bank conflicts, which held ``crsp_ready`` low in 23% of the cycles. Larger caps and more tags do not reach the rate, because admission lets so few channels carry the traffic that each packet waits behind its channel's order and the pending buffer fills. A fix needs more channels in XON than the reservation of two 2,048-byte packets per channel allows in 64 reassembly chunks, which is an architectural change. Later scratch trials (``runs/one_partition_trials.rst``) combined the response side's change of the third attempt, which raises what one partition carries on TX with admission open from 181 to 211 to 222 Gb/s, with larger caps, tags and pool and with an ideal second read port of the reassembly buffer, and RX reached at most 192.1 Gb/s. They also found the spine's writes refusing 14 to 18% of the request side's reads, a third limit besides admission and the pool.
      - ``+test=one_partition``, a listed miss, so open
    * - C-6
      - The first text of W-5 gave 1.25 cycles for each back-to-back short return. Each padded burst raises the framer's backlog by a slot, and the start rule, which counted the backlog before the cycle's group, let only three short returns through in five cycles. The workload's 151.25 cycles are also a bound, not a figure.

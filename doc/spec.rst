@@ -678,6 +678,9 @@ Egress seldom lacks a credit but often has no releasable packet, and admission h
 Larger sizes alone do not close the gap.
 In scratch runs of the testbench, not kept, a pending cap of 8 or 16, 32 or 48 tags and a shared pool of up to 54 chunks gave 133.7 to 177.9 Gb/s on RX and 157.1 to 181.7 Gb/s on TX, and the pending buffer then filled instead.
 Admission holds so few channels in XON that the traffic of one partition falls on 3 to 5 channels at a time, and each packet then waits for its channel's order behind the cluster's latency.
+The request side also loses reads to the spine's writes, which go first at a bank conflict.
+With one partition carrying the whole RX rate, they refused 14 to 18% of its reassembly reads in a probe of a scratch build, and the request link was busy in only 60 to 72% of the cycles.
+Scratch trials that added larger sizes, the response side's change of the third attempt and even an ideal second read port still reached at most 192.1 Gb/s on RX (``runs/one_partition_trials.rst``).
 
 Protocol models
 ===============
