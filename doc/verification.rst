@@ -766,7 +766,7 @@ Known misses
 - The per-channel bound on the wait for XON, 518,542 cycles at our TX calendar, is longer than any run, so only the grant gap can fail. Neither is judged in a partition during the 8,100 cycles after a core reset, while the far end holds one of its channels in XOFF, or under load that keeps a packet more than 1,024 cycles from its request. With seed 1 gaps were judged in ``workload``, ``xoff``, ``reset_axi``, ``interleave``, ``admission``, ``starve``, ``xon_wait`` and ``two_xoff``, and in none of the other runs, which are shorter or keep a condition broken.
 - ``xon_wait`` reaches the state of W-2 only through the bench's own control: a paced link, packets held open while the bench's estimate of an XOFF's grace (330 cycles from our calendar) runs, and packets ending 64 cycles apart. A busy channel that loses XON before the phase is replaced and the phase started again. The run shows the lease acting once, but it does not measure the lease's cost to the busy channels (C-10), and it builds the state only in partition 2 from an idle start.
 - ``two_xoff`` does not judge the other channels' rate during the hold, because the specification gives no floor for it and states that held channels can leave every other channel only its own place. Its limit on the wait for the own place, ``REQUEST_CYCLES``, is borrowed from the assumptions of the bound on the wait for XON, because the specification gives none for it. Counted from a packet's EOP alone, a channel that had started five packets back to back waited 1,557 cycles for its fifth with the shared places, so only the wait from the channel's last delivery is judged.
-- ``one_partition`` gives different figures for the same seed in builds that differ only in added monitors. The likely cause, which was not checked, is that the simulator then seeds the bench's random processes differently. With seed 1 one build gave 146.0 and 169.0 Gb/s and a build with probe counters in the partition gave 155.3 and 154.8 Gb/s, the figures of the sign-off's run. The figures therefore move by about 10 Gb/s between builds, and a seed names a draw only for one build.
+- ``one_partition`` gives different figures for the same seed in builds that differ only in added monitors. With seed 1 one build gave 146.0 and 169.0 Gb/s and a build with probe counters in the partition gave 155.3 and 154.8 Gb/s, the figures of the sign-off's run. The figures therefore move by about 10 Gb/s between builds, and a seed names a draw only for one build. The cause was checked in scratch builds: the four cipher models draw from the bench's one random stream in the same clock edge, in an order that the simulator chooses for each build. With a stream of its own for each cipher model, builds with and without probe counters gave the same figures for ``one_partition`` (seeds 1 to 3) and ``workload`` (seed 1) (``runs/one_partition_trials.rst``). That change is not in the bench, because it gives every run a new draw and so changes every figure that the release run and ``runs/signoff.csv`` hold.
 - ``one_partition`` measures TX only in cycles with 1 KB of returned payload waiting. When RX falls well below the TX rate, such cycles are few, and the run fails for want of them rather than for a low TX figure.
 - The cases that the reviews of the changes proposed for the testbench are not run: four channels held in XOFF from the start while a fifth must still be granted, the lease's cost to three busy channels among 61 idle ones, and a discard of an 8-word burst while one partition sends at the full rate.
 - The one channel at the end of ``two_xoff`` sent 134.3 to 138.1 Gb/s (``one_channel_gbps``, seeds 1 to 3) at the cluster's longest latency, against the 187 Gb/s that Wrangell-ILKN Specification, section Cipher requests, estimates for four packets in flight. At its cap the channel is put in XOFF (section Admission), and its next packets reach the request side only after its next grant, so the cap is not what limits it. The figure is printed, not judged.
