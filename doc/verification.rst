@@ -566,6 +566,71 @@ In ``faults``, ``IN_ABORT_DROPS`` and ``IN_MALFORMED`` matched the RX reference 
 The old bounds failed with seeds 2 and 3 because the far end counted the packets open at an abort only after it had closed the one that an empty burst with EOP ended, which the partition still held open, so the upper bound was one short.
 In ``reset_core`` the reference gave 0, 0, 1 and 2 malformed packets with seed 1 on the first RTL, from packets that the far end continued across the second core reset, and the counters read the same.
 
+
+The bench then gave each process that draws in a clock edge a random stream of its own: the far end's RX words, each of the four cipher clusters and the test itself.
+Before, the RX words and the clusters drew from one stream in the same edge, in an order that Verilator chose for each build, so a seed named a draw only for one build.
+``one_partition`` with seed 1 then gave 146.0 and 169.0 Gb/s in ``tb/bench.mk``'s build and 155.3 and 154.8 Gb/s in the sign-off's build of the same RTL, the figures of the release run.
+With the streams apart, ``signoff run signoff/wrangell.toml --only bench`` gave exactly the figures of ``tb/bench.mk``'s build with seed 1 (``rx_gbps`` 244.6, ``tx_gbps`` 242.5, ``xoff_cycles`` 16, ``rx_one_partition_gbps`` 157.0, ``tx_one_partition_gbps`` 172.2).
+Every draw changed with it, so the table below replaces the figures above for this bench.
+It is the RTL of commit ``81a57f7``, which no later commit changes, with the twelve runs and seeds 1 to 3, run six at a time in ``tb/bench.mk``'s build, and every run passes with every seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``workload``
+     - PASS, 9,921 cycles, ``rx_gbps`` 244.6, ``tx_gbps`` 242.5
+     - PASS, 10,049 cycles, ``rx_gbps`` 244.5, ``tx_gbps`` 242.3
+     - PASS, 9,985 cycles, ``rx_gbps`` 244.4, ``tx_gbps`` 242.1
+   * - ``xoff``
+     - PASS, 30,055 cycles, ``xoff_worst_cycles`` 16
+     - PASS, 30,519 cycles, ``xoff_worst_cycles`` 16
+     - PASS, 30,349 cycles, ``xoff_worst_cycles`` 16
+   * - ``faults``
+     - PASS, 21,139 cycles
+     - PASS, 21,395 cycles
+     - PASS, 17,045 cycles
+   * - ``reset_core``
+     - PASS, 9,721 cycles
+     - PASS, 14,539 cycles
+     - PASS, 9,643 cycles
+   * - ``reset_axi``
+     - PASS, 9,043 cycles
+     - PASS, 9,385 cycles
+     - PASS, 9,279 cycles
+   * - ``interleave``
+     - PASS, 12,721 cycles
+     - PASS, 13,021 cycles
+     - PASS, 12,985 cycles
+   * - ``short``
+     - PASS, 14,893 cycles
+     - PASS, 15,021 cycles
+     - PASS, 14,893 cycles
+   * - ``admission``
+     - PASS, 29,775 cycles
+     - PASS, 29,331 cycles
+     - PASS, 29,009 cycles
+   * - ``replay``
+     - PASS, 23,251 cycles
+     - PASS, 24,595 cycles
+     - PASS, 24,535 cycles
+   * - ``starve``
+     - PASS, 27,279 cycles, ``one_channel_gbps`` 121.5
+     - PASS, 25,977 cycles, ``one_channel_gbps`` 121.4
+     - PASS, 26,001 cycles, ``one_channel_gbps`` 121.6
+   * - ``handle_race``
+     - PASS, 7,441 cycles
+     - PASS, 7,185 cycles
+     - PASS, 7,409 cycles
+   * - ``one_partition``
+     - PASS, 6,775 cycles, ``rx_one_partition_gbps`` 157.0, ``tx_one_partition_gbps`` 172.2
+     - PASS, 7,075 cycles, ``rx_one_partition_gbps`` 153.8, ``tx_one_partition_gbps`` 163.7
+     - PASS, 7,375 cycles, ``rx_one_partition_gbps`` 163.4, ``tx_one_partition_gbps`` 176.5
+
 Gate-level runs
 ---------------
 
@@ -766,10 +831,9 @@ Known misses
 - The per-channel bound on the wait for XON, 518,542 cycles at our TX calendar, is longer than any run, so only the grant gap can fail. Neither is judged in a partition during the 8,100 cycles after a core reset, while the far end holds one of its channels in XOFF, or under load that keeps a packet more than 1,024 cycles from its request. With seed 1 gaps were judged in ``workload``, ``xoff``, ``reset_axi``, ``interleave``, ``admission``, ``starve``, ``xon_wait`` and ``two_xoff``, and in none of the other runs, which are shorter or keep a condition broken.
 - ``xon_wait`` reaches the state of W-2 only through the bench's own control: a paced link, packets held open while the bench's estimate of an XOFF's grace (330 cycles from our calendar) runs, and packets ending 64 cycles apart. A busy channel that loses XON before the phase is replaced and the phase started again. The run shows the lease acting once, but it does not measure the lease's cost to the busy channels (C-10), and it builds the state only in partition 2 from an idle start.
 - ``two_xoff`` does not judge the other channels' rate during the hold, because the specification gives no floor for it and states that held channels can leave every other channel only its own place. Its limit on the wait for the own place, ``REQUEST_CYCLES``, is borrowed from the assumptions of the bound on the wait for XON, because the specification gives none for it. Counted from a packet's EOP alone, a channel that had started five packets back to back waited 1,557 cycles for its fifth with the shared places, so only the wait from the channel's last delivery is judged.
-- ``one_partition`` gives different figures for the same seed in builds that differ only in added monitors. With seed 1 one build gave 146.0 and 169.0 Gb/s and a build with probe counters in the partition gave 155.3 and 154.8 Gb/s, the figures of the sign-off's run. The figures therefore move by about 10 Gb/s between builds, and a seed names a draw only for one build. The cause was checked in scratch builds: the four cipher models draw from the bench's one random stream in the same clock edge, in an order that the simulator chooses for each build. With a stream of its own for each cipher model, builds with and without probe counters gave the same figures for ``one_partition`` (seeds 1 to 3) and ``workload`` (seed 1) (``runs/one_partition_trials.rst``). That change is not in the bench, because it gives every run a new draw and so changes every figure that the release run and ``runs/signoff.csv`` hold.
 - ``one_partition`` measures TX only in cycles with 1 KB of returned payload waiting. When RX falls well below the TX rate, such cycles are few, and the run fails for want of them rather than for a low TX figure.
 - The cases that the reviews of the changes proposed for the testbench are not run: four channels held in XOFF from the start while a fifth must still be granted, the lease's cost to three busy channels among 61 idle ones, and a discard of an 8-word burst while one partition sends at the full rate.
-- The one channel at the end of ``two_xoff`` sent 134.3 to 138.1 Gb/s (``one_channel_gbps``, seeds 1 to 3) at the cluster's longest latency, against the 187 Gb/s that Wrangell-ILKN Specification, section Cipher requests, estimates for four packets in flight. At its cap the channel is put in XOFF (section Admission), and its next packets reach the request side only after its next grant, so the cap is not what limits it. The figure is printed, not judged.
+- The one channel at the end of ``two_xoff`` sent 121.4 to 121.6 Gb/s (``one_channel_gbps``, seeds 1 to 3, 134.3 to 138.1 with the shared random stream) at the cluster's longest latency, against the 187 Gb/s that Wrangell-ILKN Specification, section Cipher requests, estimates for four packets in flight. At its cap the channel is put in XOFF (section Admission), and its next packets reach the request side only after its next grant, so the cap is not what limits it. The figure is printed, not judged.
 - The depth check of that channel reads the tags in use from ``STATUS``, which counts the one channel only because the rest of the partition is held back, and a tag comes back a few cycles after its packet leaves the cap count, so the check accepts 5 as well. It judges only the intervals that begin at the cap with a packet waiting, 12 to 15 with seeds 1 to 3. Raised to 6 tags, it failed every interval.
 - The shared pool check of ``xoff`` reaches its chunk half, 27 chunks with seed 2, but not its tag half: the partitions held 3 to 6 tags at the XOFF and took at most 5 more. It takes what a partition holds 100 cycles after the XOFF, with the request side held, as committed before the XOFF, so a commit in those cycles would loosen the bound. On the RTL of commit ``664a53a``, which has no pool, it failed with 28 and 31 pending chunks.
 - The far end's check for drops for space flags a channel that takes more than 8 chunks after its XOFF, which a channel with a 2,048-byte packet open and one more started before the XOFF takes effect does within the two packets that admission keeps for it. With seed 1 this happened in 7 of the 16 runs, ``two_xoff`` among them, and each time every packet of the partition may then be dropped for 512 cycles, which the scoreboard and the cluster's cap check accept.

@@ -77,3 +77,4 @@ The four cipher models draw from the bench's one random stream in the same clock
 In two further scratch builds, of R with and without the probe counters, each cipher model drew from a stream of its own, seeded from the run's seed and its partition.
 Both builds then gave the same figures for ``one_partition`` with seeds 1 to 3 (RX 173.6, 159.7 and 156.2, TX 200.1, 202.6 and 195.1 Gb/s) and for ``workload`` with seed 1 (RX 244.0, TX 242.1 Gb/s).
 That change of the bench is not kept either, because it gives every run a new draw, and with it every figure that the release run and ``runs/signoff.csv`` hold.
+It was made in the bench afterwards, with a stream for the RX words as well (Wrangell-ILKN Test Plan, section Results).

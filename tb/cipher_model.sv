@@ -45,6 +45,11 @@ module cipher_model (
   int send_tag;
   int send_offset;
 
+  // this link's random stream
+  function automatic int stream();
+    return STREAM_LINK + int'(part);
+  endfunction
+
   int requests;
   int returns;
   int returns_begun;
@@ -99,7 +104,7 @@ module cipher_model (
       failed[receive_tag] = error;
       spoiled[receive_tag] = spoil;
       change_tag[receive_tag] = change;
-      ready_at[receive_tag] = cycle + cipher_latency_min + rand_below(cipher_latency_spread + 1);
+      ready_at[receive_tag] = cycle + cipher_latency_min + rand_below(cipher_latency_spread + 1, stream());
       requests++;
     end
   endfunction
@@ -110,9 +115,9 @@ module cipher_model (
     int ready[$];
     if (cipher_stray_every > 0 && returns_begun % cipher_stray_every == cipher_stray_every - 1) begin
       returns_begun++;
-      result[STRAY_TAG] = new[1 + rand_below(80)];
+      result[STRAY_TAG] = new[1 + rand_below(80, stream())];
       foreach (result[STRAY_TAG][i])
-        result[STRAY_TAG][i] = rand32();
+        result[STRAY_TAG][i] = rand32(stream());
       send_tag = STRAY_TAG;
       send_offset = 0;
       sending = 1;
@@ -121,9 +126,9 @@ module cipher_model (
     foreach (busy[t])
       if (busy[t] && ready_at[t] <= cycle)
         ready.push_back(t);
-    if (ready.size() == 0 || chance(cipher_gap_percent))
+    if (ready.size() == 0 || chance(cipher_gap_percent, stream()))
       return;
-    send_tag = ready[rand_below(ready.size())];
+    send_tag = ready[rand_below(ready.size(), stream())];
     send_offset = 0;
     sending = 1;
     returns_begun++;
@@ -168,9 +173,9 @@ module cipher_model (
       stall_left--;
       return 0;
     end
-    if (chance(cipher_ready_percent))
+    if (chance(cipher_ready_percent, stream()))
       return 1;
-    stall_left = chance(70) ? 0 : rand_below(cipher_stall_max);
+    stall_left = chance(70, stream()) ? 0 : rand_below(cipher_stall_max, stream());
     return 1'b0;
   endfunction
 
@@ -239,7 +244,7 @@ module cipher_model (
         start_return();
       if (sending && rsp_ready_last === 1'b1 && !bubble_wait) begin
         drive_return_word();
-        bubble_wait = sending && chance(cipher_bubble_percent);
+        bubble_wait = sending && chance(cipher_bubble_percent, stream());
       end else begin
         bubble_wait = 0;
         rsp_valid <= 0;

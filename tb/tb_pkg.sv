@@ -30,29 +30,37 @@ package tb_pkg;
   int tx_bursts_since_reset;
 
   // random numbers
-  int unsigned rng = 32'h2545_f491;
+  // Each process that draws in a clock edge has a stream of its own: the simulator orders processes of one edge
+  // differently from build to build, and a shared stream then gives a seed a different draw in each build.
+  localparam int STREAM_TEST = 0;
+  localparam int STREAM_RX = 1;
+  localparam int STREAM_LINK = 2;
+  localparam int STREAMS = STREAM_LINK + 4;
+  int unsigned rng[STREAMS];
 
   function automatic void set_seed(int unsigned value);
-    rng = value * 32'h9e37_79b9 + 32'h6d2b_79f5;
-    if (rng == 0)
-      rng = 1;
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      rng[stream] = (value + 101 * stream) * 32'h9e37_79b9 + 32'h6d2b_79f5;
+      if (rng[stream] == 0)
+        rng[stream] = 1;
+    end
   endfunction
 
-  function automatic int unsigned rand32();
-    rng = rng ^ (rng << 13);
-    rng = rng ^ (rng >> 17);
-    rng = rng ^ (rng << 5);
-    return rng;
+  function automatic int unsigned rand32(int stream = STREAM_TEST);
+    rng[stream] = rng[stream] ^ (rng[stream] << 13);
+    rng[stream] = rng[stream] ^ (rng[stream] >> 17);
+    rng[stream] = rng[stream] ^ (rng[stream] << 5);
+    return rng[stream];
   endfunction
 
-  function automatic int rand_below(int n);
+  function automatic int rand_below(int n, int stream = STREAM_TEST);
     if (n <= 1)
       return 0;
-    return int'(rand32() % n);
+    return int'(rand32(stream) % n);
   endfunction
 
-  function automatic bit chance(int percent);
-    return rand_below(100) < percent;
+  function automatic bit chance(int percent, int stream = STREAM_TEST);
+    return rand_below(100, stream) < percent;
   endfunction
 
   function automatic void fail(string message);
@@ -720,11 +728,11 @@ package tb_pkg;
     kind = FAULT_NONE;
     if (fault_is(FAULT_CW_CRC) || (fault_is(FAULT_CW_CRC_LATE) && emitted_in_group())) begin
       kind = fault_q.pop_front();
-      flip = rand_below(24);
+      flip = rand_below(24, STREAM_RX);
       word[flip] ^= 1'b1;
     end else if (fault_is(FAULT_FLIP_CHAN) && chan >= 0 && sop) begin
       kind = fault_q.pop_front();
-      flip = 32 + rand_below(8);
+      flip = 32 + rand_below(8, STREAM_RX);
       word[flip] ^= 1'b1;
     end else if (fault_is(FAULT_FLIP_SOP) && chan >= 0 && !sop) begin
       kind = fault_q.pop_front();
@@ -857,7 +865,7 @@ package tb_pkg;
     if (fault_is(FAULT_DATA_BIT)) begin
       int flip;
       void'(fault_q.pop_front());
-      flip = rand_below(64);
+      flip = rand_below(64, STREAM_RX);
       word[flip] ^= 1'b1;
       cur_bad_burst = 1;
       data_bit_faults++;
@@ -888,7 +896,7 @@ package tb_pkg;
     logic [65:0] word;
     if (stray_words > 0) begin
       stray_words--;
-      word = {HDR_DATA, {rand32(), rand32()}};
+      word = {HDR_DATA, {rand32(STREAM_RX), rand32(STREAM_RX)}};
       rx_crc = crc24_word(rx_crc, word[63:0]);
       return word;
     end
@@ -1619,7 +1627,7 @@ package tb_pkg;
     // Return more than the request plus 64 bytes, or change the tag after the first word, and the packet is dropped.
     if (!error && !p.may_drop && cipher_long_every > 0 && cipher_requests % cipher_long_every == 0) begin
       int extra;
-      extra = p.len + 64 + 1 + rand_below(40) - result.size();
+      extra = p.len + 64 + 1 + rand_below(40, STREAM_LINK + part) - result.size();
       result = new[result.size() + extra](result);
       spoiled = 1;
       if (!core_in_reset)
