@@ -197,7 +197,7 @@ Runs
      - DR-11
      -
    * - ``interleave``
-     - One 1,500-byte packet on every channel of partition 1, sent in 256-byte bursts over up to 64 open packets. Then 200 to 839-byte packets on every channel of partition 2, 400 cycles each with 1, 2 and 3 packets open at the far end in 32-byte bursts, so that bursts of one channel reach the spine 1, 2 and 3 cycles apart, and 400 cycles of 64-byte bursts over 2 open packets on partition 3.
+     - One 1,500-byte packet on every channel of partition 1, sent in 256-byte bursts over up to 64 open packets. Then 200 to 839-byte packets on every channel of partition 2, 400 cycles each with 1, 2 and 3 packets open at the far end in 32-byte bursts, so that bursts of one channel reach the spine 1, 2 and 3 cycles apart, and 400 cycles of 64-byte bursts over 2 open packets on partition 3. Last, the park sweep on partition 0 (see below).
      - DR-2, DR-1
      -
    * - ``short``
@@ -205,11 +205,11 @@ Runs
      - DR-8, DR-10
      -
    * - ``admission``
-     - 2,048-byte packets opened on all 64 channels of partition 3 at once, one 256-byte burst per channel in turn, 96 packets in all. Every packet must arrive. Then partition 0's cluster holds ``req_ready`` at 0 while 256-byte packets fill the partition, after which every channel of partition 0 gets one packet over 2,048 bytes, which must be dropped and counted, and ``STATUS`` must show every chunk free after the drain. Last, held returns fill the pending buffer of partition 2 up to chunk 35 and then that of partition 0 up to chunk 53, while short returns pass beside them (see below).
+     - 2,048-byte packets opened on all 64 channels of partition 3 at once, one 256-byte burst per channel in turn, 96 packets in all. Every packet must arrive. Then partition 0's cluster holds ``req_ready`` at 0 while 256-byte packets fill the partition, after which every channel of partition 0 gets one packet over 2,048 bytes, which must be dropped and counted, and ``STATUS`` must show every chunk free after the drain. Last, held returns fill the pending buffer of partition 2 up to chunk 35 and then that of partition 0 up to chunk 53, while short returns pass beside them (see below). Then the drop sweep on partition 1 (see below).
      - R2-1
      -
    * - ``replay``
-     - Packets of 300 to 1,000 bytes (one to four bursts with the expansion) on channels 0 to 15, among light traffic on the 240 other channels. Sixteen XOFF pulses of 1 to 8 cycles, each starting 0 to 4 cycles after a TX burst of one of channels 0 to 15 starts, to that burst's channel. Order and data are checked, and ``TX_RETRIES`` must be above 0. Then the calendar slot of every block is brought into each of the four word slots of an RX group in turn, with every channel in XON, and one 32-byte packet on each of the 256 channels must leave within 3,000 cycles in each position (see below). Then 2,048-byte packets on all 256 channels, returned 32 bytes longer, keep bursts of every partition waiting at the merge, and 12 XOFF pulses of one calendar round (4 cycles, with RX idle) go to a channel of partition 2 whose TX burst at byte 1,024 or earlier has just opened, 10 to 25 cycles after it (see below). At least one pulse must make the merge discard more bursts than it sends retries. Then the far end holds the odd calendar blocks of every partition in XOFF for 4,000 cycles with nothing to send, and all 128 held channels must be judged on our calendar. Last, two tag holds in partitions 0 and 3 and an open hold on channel 217 (see below).
+     - Packets of 300 to 1,000 bytes (one to four bursts with the expansion) on channels 0 to 15, among light traffic on the 240 other channels. Sixteen XOFF pulses of 1 to 8 cycles, each starting 0 to 4 cycles after a TX burst of one of channels 0 to 15 starts, to that burst's channel. Order and data are checked, and ``TX_RETRIES`` must be above 0. Then the calendar slot of every block is brought into each of the four word slots of an RX group in turn, with every channel in XON, and one 32-byte packet on each of the 256 channels must leave within 3,000 cycles in each position (see below). Then 2,048-byte packets on all 256 channels, returned 32 bytes longer, keep bursts of every partition waiting at the merge, and 12 XOFF pulses of one calendar round (4 cycles, with RX idle) go to a channel of partition 2 whose TX burst at byte 1,024 or earlier has just opened, 10 to 25 cycles after it (see below). At least one pulse must make the merge discard more bursts than it sends retries. Then the far end holds the odd calendar blocks of every partition in XOFF for 4,000 cycles with nothing to send, and all 128 held channels must be judged on our calendar. Then two tag holds in partitions 0 and 3 and an open hold on channel 217, and last the open sweep on partition 1 (see below).
      - R2-2
      - ``xoff_cycles``
    * - ``starve``
@@ -252,6 +252,18 @@ Each long packet is held only once its request has been seen, so that it takes i
 Six own places of 9 chunks leave 10 chunks for the short returns.
 The order of the allocator is not part of the specification, so a change to it leaves this case passing without reaching chunks 37 and 53.
 
+The drop sweep at the end of ``admission`` checks that a drop returns every chunk of its packet, with either packet parity and low or high in the buffer.
+Partition 1's cluster holds ``req_ready`` at 0, and completed 256-byte packets fill the lowest chunks, 6 more at each of six steps (0 to 30 chunks).
+At each step one channel sends two packets over 2,048 bytes in turn, which are dropped at their 65th word and so take the next 8 chunks each, with the two packet parities of the channel.
+After each drop ``STATUS`` must show exactly the chunks that the waiting packets hold free again, before an abort or a later drop of the same channel could return a chunk that the drop kept.
+The sweep reaches chunks 0 to 37 in both parities, and chunks above that only through the load of the earlier drops of ``admission``.
+
+The park sweep at the end of ``interleave`` checks that a channel parked for the shared pool is taken again once the pool has room, also with none of its packets in flight, where only the request side's sweep over the channels can take it (Wrangell-ILKN Specification, section Cipher requests).
+In each of four rounds the far end holds all 64 channels of partition 0 in XOFF, so that every packet needs the pool, and with the request side held 12 channels and then a quarter of the partition's channels (those equal to the round modulo 4) each complete a 64-byte packet, which the far end sends whatever our calendar shows.
+The 12 oldest take the pool's 12 tags and the quarter is parked.
+The far end releases the 12 after 400 cycles and every channel 1,000 cycles later, and every packet of the partition must then be delivered within 8,000 cycles.
+A first version completed the packets before the hold, so that the first five took their own places and the held packet then waited for a tag instead of being parked, and it did not park the quarter.
+
 The end of ``replay`` checks that each lane of the calendar reaches every channel of its block (Wrangell-ILKN Specification, sections Deframer and Flow control).
 While every burst has four data words, each control word advances the calendar slot by one and its word slot by one, so every slot stays in the same word slot of the group, and an 8-byte packet moves every slot on by one word slot.
 In each of the four positions the far end sends one 32-byte packet on each of the 256 channels, whatever our calendar shows, because admission grants only a few channels at a time, and each packet takes one chunk of a reassembly buffer of 64.
@@ -279,6 +291,12 @@ The far end holds every channel of partition 3 in XOFF except 217 and 218, so th
 It opens a 1,024-byte packet on channel 217 and holds back its last burst, turns 217 to XOFF at the far end, and 40 cycles later sends a 64-byte packet on channel 218.
 For 300 cycles after that packet has closed, our calendar must keep channel 217 in XON, because its packet is open and below its cap, and admission puts a channel held back by the far end in XOFF only at its own next completion.
 Channel 217 is taken because mutant 102 of the top's draw changes its compare, and any channel would do.
+
+The open sweep then runs such a hold on every channel of partition 1, four channels at a time.
+The far end holds the rest of the partition in XOFF, queues a 1,024-byte packet on each of the four, which it sends as admission grants the channel, and holds back each packet's last burst.
+Once all four packets are open, the far end holds the four in XOFF as well, and for 300 cycles after a settling time of 40 cycles our calendar must keep each of them in XON.
+The packets are then completed and must be delivered within 3,000 cycles, before the next four start.
+The sweep takes about 22,000 cycles, so that ``replay`` runs for about 46,000 of its watchdog's 60,000.
 
 Channels 0 to 15 serve as the targets of ``xoff`` and ``replay``, because the far end can send their calendar slot at once with Reset Calendar, and any of them will do.
 The targets are taken from whichever channels admission has in XON, because admission turns through the 64 channels of a partition in about 8,000 cycles, and a run that waits for one channel's turn spends most of its time idle.
@@ -572,7 +590,7 @@ Before, the RX words and the clusters drew from one stream in the same edge, in 
 ``one_partition`` with seed 1 then gave 146.0 and 169.0 Gb/s in ``tb/bench.mk``'s build and 155.3 and 154.8 Gb/s in the sign-off's build of the same RTL, the figures of the release run.
 With the streams apart, ``signoff run signoff/wrangell.toml --only bench`` gave exactly the figures of ``tb/bench.mk``'s build with seed 1 (``rx_gbps`` 244.6, ``tx_gbps`` 242.5, ``xoff_cycles`` 16, ``rx_one_partition_gbps`` 157.0, ``tx_one_partition_gbps`` 172.2).
 Every draw changed with it, so the table below replaces the figures above for this bench.
-It is the RTL of commit ``81a57f7``, which no later commit changes, with the twelve runs and seeds 1 to 3, run six at a time in ``tb/bench.mk``'s build, and every run passes with every seed.
+It is the RTL of commit ``81a57f7``, which no later commit changes, with the twelve runs, the drop sweep in ``admission``, the park sweep in ``interleave`` and the open sweep in ``replay``, and seeds 1 to 3, run six at a time in ``tb/bench.mk``'s build. Every run passes with every seed, and the 36 runs took 36.7 s.
 
 .. list-table::
    :header-rows: 1
@@ -603,21 +621,21 @@ It is the RTL of commit ``81a57f7``, which no later commit changes, with the twe
      - PASS, 9,385 cycles
      - PASS, 9,279 cycles
    * - ``interleave``
-     - PASS, 12,721 cycles
-     - PASS, 13,021 cycles
-     - PASS, 12,985 cycles
+     - PASS, 19,995 cycles
+     - PASS, 20,343 cycles
+     - PASS, 20,291 cycles
    * - ``short``
      - PASS, 14,893 cycles
      - PASS, 15,021 cycles
      - PASS, 14,893 cycles
    * - ``admission``
-     - PASS, 29,775 cycles
-     - PASS, 29,331 cycles
-     - PASS, 29,009 cycles
+     - PASS, 33,379 cycles
+     - PASS, 32,671 cycles
+     - PASS, 32,589 cycles
    * - ``replay``
-     - PASS, 23,251 cycles
-     - PASS, 24,595 cycles
-     - PASS, 24,535 cycles
+     - PASS, 45,681 cycles
+     - PASS, 47,295 cycles
+     - PASS, 46,591 cycles
    * - ``starve``
      - PASS, 27,279 cycles, ``one_channel_gbps`` 121.5
      - PASS, 25,977 cycles, ``one_channel_gbps`` 121.4
@@ -691,6 +709,13 @@ The check still fails, but only on its pending row, which no longer matches a fa
 In the release run of commit ``29d5297``, with the bench of the top's new checks, the partition's draw caught 27 of 30 and 19 of 20 in control logic, with survivors 1, 2 and 19 over all modules and 107 in control logic, and the top's draw caught 28 of 30 and 17 of 20.
 The same command caught 25 of 30 with the bench before the held packets at the end of ``faults``, and 24 of 30 before the held returns of partition 0, with 19 of 20 in control logic each time, and all three runs drew the same mutants.
 The holds of ``faults`` caught the reassembly parity mutants (5 and 20) and a mutant of ``cipher_rsp``'s tag-change logic (4), and the XOFF of a whole partition in ``xoff`` caught the block compare of egress's view (28).
+
+With a random stream for each process (Results), CI's run of the partition's draw on commit ``47c3e80`` (``--only lock,design,bench,coverage,mutants``) caught only 25 of 30 (83.3%, bar 85%) and 18 of 20 in control logic, and failed.
+The new survivors were 17, which keeps the request side's sweep from taking channel 48 back from the pool, 20, reassembly chunk 25 of packet parity 1 kept at a drop, and 90 in control logic.
+The shared stream had caught all three only by its draw.
+The drop sweep of ``admission`` catches 20 with seeds 1 to 3 ("drop sweep: partition 1 has 45 reassembly chunks free after drop 1 of channel 81 above 18 waiting packets, not 46" with seed 1), and the park sweep of ``interleave`` catches 17 with seeds 1 to 3 ("park sweep: channels 48 still had packets 8000 cycles after their XON"), each built from that draw's files with the draw's command, with the mutant and passing without it.
+The open sweep of ``replay`` catches 90 with seeds 1 to 3: with seed 3 "open sweep: channel 71 was put in XOFF with packet 2055 open and below its cap", and with seeds 1 and 2 the group of channel 71 did not open its packets ("open sweep: channels 68, 69, 70, 71 did not all hold a packet open in 3000 cycles"). Why the group stalled with the mutant was not traced.
+The top's draw on commit ``47c3e80`` (``signoff run signoff/wrangell.toml --only mutants -j 6``, 1,503 s) caught 28 of 30 and 17 of 20 in control logic, with the survivors 6, 26, 92, 95 and 109 of its earlier draws.
 
 With this bench ``signoff run signoff/wrangell.toml --only bench -j 4`` passed all twelve runs and ``signoff run signoff/wrangell_part.toml --only bench -j 4`` all eleven, each with seed 1, with ``faults`` at 18,085 cycles in 4.0 and 4.2 s.
 Both noted that the runs took 42 s in all, above the 40 s past which the gate-level and mutant checks slow down, although no run took more than 7 s.
@@ -839,7 +864,7 @@ Known misses
 - The far end's check for drops for space flags a channel that takes more than 8 chunks after its XOFF, which a channel with a 2,048-byte packet open and one more started before the XOFF takes effect does within the two packets that admission keeps for it. With seed 1 this happened in 7 of the 16 runs, ``two_xoff`` among them, and each time every packet of the partition may then be dropped for 512 cycles, which the scoreboard and the cluster's cap check accept.
 - The last phase of ``xoff`` holds at most 9 tags of a partition, and in the top's draw of commit ``8180ef5`` mutants 3 and 96 survived it. They are caught by the tag holds of ``replay``, which were run with those mutants only on seed 1.
 - The tag holds have the far end send on channels in XOFF at our calendar, as the lane sweep does, and they cover every tag only through the order in which tags are freed, which the specification does not state.
-- The open hold runs on channels 217 and 218 only. On other channels a completion that puts an open channel in XOFF is caught only by the general check of open packets, which judges packets younger than 270 cycles.
+- The open hold with a completion of another channel runs on channels 217 and 218 only. The open sweep holds every channel of partition 1 open, but completes no packet of another channel during the hold, so on other channels a completion that puts an open channel in XOFF is caught only by the general check of open packets, which judges packets younger than 270 cycles.
 - No run commits packets of channels in XOFF between packets of XON channels with free own places, so a wrong choice between own place and pool (mutant 109 of the top's draw) is not seen.
 - No check judges how soon a reclaim comes once a partition is short, so a reclaim pointer that skips channels (mutant 92 of the top's draw) is not seen.
 - ``handle_race`` sends at 25 of 32 word groups, so its handle writes never wait behind a spine word in every cycle. The end of ``reset_axi`` covers that wait.

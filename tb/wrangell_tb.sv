@@ -1523,6 +1523,96 @@ module wrangell_tb;
     expand_fixed = -1;
   endtask
 
+  // Check that every channel parked for the shared pool is taken again once the pool has room, also with none of its
+  // packets in flight, where only the request side's sweep over the channels can take it. In each round the far end
+  // holds all 64 channels of the partition in XOFF, so that every packet needs the pool, and 12 channels and then a
+  // quarter of the partition's channels each complete a 64-byte packet behind the held request side. The 12 oldest
+  // take the pool's 12 tags and the quarter is parked. The far end then releases the 12, and later every channel,
+  // and every packet must be delivered.
+  localparam int PARK_ROUNDS = 4;
+  localparam int PARK_POOL_CHANNELS = 12;
+  localparam int PARK_LIMIT = 8000;
+
+  task automatic send_and_close(int chans[$]);
+    packet sent[$];
+    bit all_closed;
+    foreach (chans[i]) begin
+      queue_packet(chans[i], 64);
+      sent.push_back(start_q[start_q.size() - 1]);
+    end
+    all_closed = 0;
+    for (int waited = 0; waited < PARK_LIMIT && !all_closed; waited += 16) begin
+      cycles(16);
+      all_closed = 1;
+      foreach (sent[i])
+        all_closed &= sent[i].closed;
+    end
+    if (!all_closed)
+      fail($sformatf("park sweep: the packets of channels %s were not all sent in %0d cycles", channel_list(chans),
+                     PARK_LIMIT));
+  endtask
+
+  task automatic park_sweep(int part);
+    int base;
+    base = 64 * part;
+    max_open = 4;
+    for (int round = 0; round < PARK_ROUNDS; round++) begin
+      int pool[$];
+      int parked[$];
+      int missing[$];
+      bit all_delivered;
+      for (int c = base; c < base + 64; c++)
+        if (c % PARK_ROUNDS == round)
+          parked.push_back(c);
+        else if (pool.size() < PARK_POOL_CHANNELS)
+          pool.push_back(c);
+      note($sformatf("park sweep: channels %s parked for the pool behind %s", channel_list(parked),
+                     channel_list(pool)));
+
+      // hold every channel of the partition
+      for (int c = base; c < base + 64; c++)
+        fe_xoff[c] = 1;
+      xoff_events++;
+      send_calendar_now();
+      cycles(HELD_VIEW_CYCLES + 16);
+
+      // Complete the packets behind the held request side, the pool's first. The far end sends them whatever our
+      // calendar shows, because admission grants no XON to a channel that the far end holds.
+      cipher_hold_part[part] = longint'(1) << 60;
+      far_end_ignores_xoff = 1;
+      send_and_close(pool);
+      send_and_close(parked);
+      far_end_ignores_xoff = 0;
+      cipher_hold_part[part] = -1;
+      cycles(400);
+
+      // release the pool's channels, then every channel
+      foreach (pool[i])
+        fe_xoff[pool[i]] = 0;
+      send_calendar_now();
+      cycles(1000);
+      for (int c = base; c < base + 64; c++)
+        fe_xoff[c] = 0;
+      send_calendar_now();
+      all_delivered = 0;
+      for (int waited = 0; waited < PARK_LIMIT && !all_delivered; waited += 16) begin
+        cycles(16);
+        all_delivered = 1;
+        foreach (exp_q[c, i])
+          if (c >= base && c < base + 64 && !exp_q[c][i].must_drop && !exp_q[c][i].may_drop)
+            all_delivered = 0;
+      end
+      foreach (exp_q[c, i])
+        if (c >= base && c < base + 64 && !exp_q[c][i].must_drop && !exp_q[c][i].may_drop && !(c inside {missing}))
+          missing.push_back(c);
+      if (missing.size() > 0)
+        fail($sformatf("park sweep: channels %s still had packets %0d cycles after their XON", channel_list(missing),
+                       PARK_LIMIT));
+    end
+    note("park sweep: done, draining");
+    drain(3000);
+  endtask
+
   // interleave: 1,500-byte packets over all 64 channels of one partition, and same-channel gaps of 1 to 3
   task automatic run_interleave();
     expand_fixed = -1;
@@ -1668,6 +1758,81 @@ module wrangell_tb;
     drain(4000);
     hold_pending_chunk(2, 4);
     hold_pending_chunk(0, 6);
+    drop_sweep(1);
+  endtask
+
+  // Check that a drop returns every chunk of its packet, with either packet parity, low or high in the buffer. With
+  // the request side held, completed 256-byte packets fill the lowest chunks in steps, and at each step one channel
+  // sends two packets over 2,048 bytes in turn, which take the next 8 chunks with the channel's two parities. After
+  // each drop the free count must be back where the completed packets put it, before any abort or later drop could
+  // return a chunk that the drop kept.
+  localparam int SWEEP_STEPS = 6;
+  localparam int SWEEP_STEP_PACKETS = 6;
+  localparam int REASM_CHUNKS = 64;
+
+  task automatic wait_closed(packet p, int limit, string what);
+    for (int waited = 0; waited < limit && !p.closed; waited++)
+      cycles(1);
+    if (!p.closed)
+      fail($sformatf("drop sweep: %s, packet %0d of channel %0d, was not sent in %0d cycles", what, p.id, p.chan,
+                     limit));
+  endtask
+
+  task automatic expect_free_chunks(int part, int expected, string what);
+    logic [31:0] status;
+    cycles(40);
+    read_reg(part_addr(part, PART_STATUS), status);
+    if (int'(status[6:0]) != expected)
+      fail($sformatf("drop sweep: partition %0d has %0d reassembly chunks free %s, not %0d", part, status[6:0], what,
+                     expected));
+  endtask
+
+  task automatic drop_sweep(int part);
+    int filled;
+    int chan;
+    bit saved_interleave;
+    int saved_max_open;
+    packet p;
+    note($sformatf("admission: partition %0d holds its requests, drops over 2,048 bytes above 0 to %0d waiting packets",
+                   part, SWEEP_STEP_PACKETS * (SWEEP_STEPS - 1)));
+    saved_interleave = interleave;
+    saved_max_open = max_open;
+    interleave = 0;
+    max_open = 1;
+    cipher_hold_part[part] = longint'(1) << 60;
+    filled = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+
+      // fill the next chunks with completed packets
+      if (step > 0)
+        for (int i = 0; i < SWEEP_STEP_PACKETS; i++) begin
+          start_one(part, '{}, 256, p);
+          if (p == null)
+            return;
+          wait_closed(p, 2000, "a 256-byte packet");
+          filled++;
+        end
+      expect_free_chunks(part, REASM_CHUNKS - filled, $sformatf("with %0d completed packets waiting", filled));
+
+      // drop two packets of one channel on top of them
+      pick_xon(part, '{}, chan);
+      if (chan < 0)
+        return;
+      for (int n = 0; n < 2; n++) begin
+        for (int waited = 0; waited < 8000 && (dut_xoff[chan] || fe_xoff[chan]); waited++)
+          cycles(1);
+        queue_too_long(chan);
+        p = start_q[0];
+        wait_closed(p, 8000, "a packet over 2,048 bytes");
+        expect_free_chunks(part, REASM_CHUNKS - filled, $sformatf("after drop %0d of channel %0d above %0d waiting packets",
+                                                             n + 1, chan, filled));
+      end
+    end
+    cipher_hold_part[part] = -1;
+    interleave = saved_interleave;
+    max_open = saved_max_open;
+    note("admission: drop sweep done, draining");
+    drain(3000);
   endtask
 
   // Wait for a channel of the partition that admission has in XON and the far end does not hold, other than those
@@ -2180,6 +2345,87 @@ module wrangell_tb;
     for (int c = 64 * part; c < 64 * part + 64; c++)
       fe_xoff[c] = 0;
     send_calendar_now();
+    drain(3000);
+    max_open = 3;
+  endtask
+
+  // Run an open hold on every channel of a partition, four channels at a time. The far end holds the rest of the
+  // partition in XOFF, so that admission grants only the four, opens a 1,024-byte packet on each and holds back its
+  // last burst, and then holds the four in XOFF as well. Each must keep XON while its packet stays open.
+  localparam int OPEN_SWEEP_GROUP = 4;
+
+  task automatic open_hold_sweep(int part);
+    int base;
+    base = 64 * part;
+    note($sformatf("open sweep: every channel of partition %0d keeps a packet open, %0d at a time", part,
+                   OPEN_SWEEP_GROUP));
+    interleave = 1;
+    max_open = OPEN_SWEEP_GROUP;
+    for (int first = base; first < base + 64; first += OPEN_SWEEP_GROUP) begin
+      int group[$];
+      packet held[$];
+      longint limit;
+      bit waiting;
+      for (int c = first; c < first + OPEN_SWEEP_GROUP; c++)
+        group.push_back(c);
+
+      // Open a packet on each as soon as admission grants it, and hold back its last burst. An open packet keeps
+      // its channel in XON, so the four need not be granted at once.
+      for (int c = base; c < base + 64; c++)
+        fe_xoff[c] = !(c inside {group});
+      xoff_events++;
+      send_calendar_now();
+      foreach (group[i]) begin
+        hold_eop_chan[group[i]] = 1;
+        queue_packet(group[i], 1024);
+        held.push_back(start_q[start_q.size() - 1]);
+      end
+      limit = cycle + OPEN_HOLD_LIMIT;
+      waiting = 1;
+      while (cycle < limit && waiting) begin
+        cycles(1);
+        waiting = 0;
+        foreach (group[i])
+          waiting |= !held_open(group[i]);
+      end
+      if (waiting)
+        fail($sformatf("open sweep: channels %s did not all hold a packet open in %0d cycles", channel_list(group),
+                       OPEN_HOLD_LIMIT));
+
+      // hold the group in XOFF at the far end, and watch our calendar
+      foreach (group[i])
+        fe_xoff[group[i]] = 1;
+      send_calendar_now();
+      cycles(OPEN_HOLD_SETTLE);
+      for (int t = 0; t < OPEN_HOLD_WATCH && !waiting; t++) begin
+        cycles(1);
+        foreach (group[i])
+          if (dut_xoff[group[i]] && open_pkt[group[i]] == held[i] && !waiting) begin
+            fail($sformatf("open sweep: channel %0d was put in XOFF with packet %0d open and below its cap", group[i],
+                           held[i].id));
+            waiting = 1;
+          end
+      end
+
+      // let the packets end and leave
+      foreach (group[i])
+        hold_eop_chan[group[i]] = 0;
+      for (int c = base; c < base + 64; c++)
+        fe_xoff[c] = 0;
+      send_calendar_now();
+      waiting = 1;
+      limit = cycle + OPEN_HOLD_LIMIT;
+      while (cycle < limit && waiting) begin
+        cycles(16);
+        waiting = 0;
+        foreach (held[i])
+          waiting |= !held[i].delivered;
+      end
+      if (waiting)
+        fail($sformatf("open sweep: the packets of channels %s were not delivered in %0d cycles", channel_list(group),
+                       OPEN_HOLD_LIMIT));
+    end
+    note("open sweep: done, draining");
     drain(3000);
     max_open = 3;
   endtask
@@ -2897,7 +3143,10 @@ module wrangell_tb;
       "faults":      run_faults();
       "reset_core":  run_reset_core();
       "reset_axi":   run_reset_axi();
-      "interleave":  run_interleave();
+      "interleave": begin
+        run_interleave();
+        park_sweep(0);
+      end
       "short": begin
         hold_calendar_probes();
         run_short();
@@ -2913,6 +3162,7 @@ module wrangell_tb;
         hold_tags(1);
         hold_tags(2);
         keep_open_channel(217, 218);
+        open_hold_sweep(1);
       end
       "starve": begin
         run_starve();
