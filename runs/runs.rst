@@ -550,3 +550,25 @@ Records of the runs that decided something stand beside this table.
      - 0
      - 11,774
      - ``release_2.rst``
+   * - whole sign-off (``make signoff``, ``--record``)
+     - ``073adc2``
+     - partition
+     - SIGNOFF PASS
+     - +76.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,824
+     - ``signoff_bench_streams.rst``
+   * - whole sign-off (``make signoff``, ``--record``)
+     - ``073adc2``
+     - top
+     - SIGNOFF OPEN: goals (one partition) only, 29 checks passed
+     - +128.0
+     - 0
+     - +2.9 (func), +0.3 (shift)
+     - 0
+     - 0
+     - 11,774
+     - ``signoff_bench_streams.rst``

@@ -1,10 +1,10 @@
 name,figure,value
-wrangell,bench_cycles,10049
-wrangell,bench_one_channel_gbps,121.4
-wrangell,bench_rx_gbps,245
-wrangell,bench_rx_one_partition_gbps,155.3
-wrangell,bench_tx_gbps,242.8
-wrangell,bench_tx_one_partition_gbps,154.8
+wrangell,bench_cycles,9921
+wrangell,bench_one_channel_gbps,121.5
+wrangell,bench_rx_gbps,244.6
+wrangell,bench_rx_one_partition_gbps,157
+wrangell,bench_tx_gbps,242.5
+wrangell,bench_tx_one_partition_gbps,172.2
 wrangell,bench_xoff_cycles,16
 wrangell,bench_xoff_worst_cycles,16
 wrangell,cell_area_um2,11773.9
@@ -15,15 +15,15 @@ wrangell,exceptions,9
 wrangell,hold_slack_ns,0.000279
 wrangell,max_delays_ns,1
 wrangell,period_ns,1
-wrangell,power_mw,497.579
+wrangell,power_mw,498.85
 wrangell,setup_slack_ns,0.127949
 wrangell,synth_cells,47790
 wrangell,timed_endpoints,73896
 wrangell,wire_length_um,1.27276e+06
-wrangell_part,bench_cycles,10049
-wrangell_part,bench_one_channel_gbps,121.4
-wrangell_part,bench_rx_gbps,245
-wrangell_part,bench_tx_gbps,242.8
+wrangell_part,bench_cycles,9921
+wrangell_part,bench_one_channel_gbps,121.5
+wrangell_part,bench_rx_gbps,244.6
+wrangell_part,bench_tx_gbps,242.5
 wrangell_part,bench_xoff_cycles,16
 wrangell_part,bench_xoff_worst_cycles,16
 wrangell_part,cell_area_um2,8824.01
@@ -33,7 +33,7 @@ wrangell_part,excepted_endpoints,0
 wrangell_part,exceptions,1
 wrangell_part,hold_slack_ns,0.005201
 wrangell_part,period_ns,1
-wrangell_part,power_mw,93.9473
+wrangell_part,power_mw,94.2971
 wrangell_part,setup_slack_ns,0.076764
 wrangell_part,synth_cells,44622
 wrangell_part,timed_endpoints,60034
