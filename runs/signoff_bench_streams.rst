@@ -102,4 +102,5 @@ The draw caught 28 of 30 and 18 of 20 in control logic, with the survivors 6 and
 Mutant 109, a survivor of every earlier draw of the top, is now caught, by one of the three new phases; which one was not looked up.
 Only the bench figures and power moved in ``runs/signoff.csv``: RX and TX 244.6 and 242.5 Gb/s, power 498.9 mW at TT (estimate, 497.6 before).
 
-The project's own checks ran after the top's run in the same ``make signoff``.
+The project's own checks ran after the top's run in the same ``make signoff`` and passed with the release run's figures: flat timing across both levels +76.3 ps setup at SS and +3.1 ps (functional) and +0.3 ps (shift) hold at FF, 8 chains at each level, and 23 control outputs known after reset.
+The whole ``make signoff`` took 3 hours 38 minutes (13,096 s).
