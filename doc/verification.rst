@@ -716,6 +716,7 @@ The shared stream had caught all three only by its draw.
 The drop sweep of ``admission`` catches 20 with seeds 1 to 3 ("drop sweep: partition 1 has 45 reassembly chunks free after drop 1 of channel 81 above 18 waiting packets, not 46" with seed 1), and the park sweep of ``interleave`` catches 17 with seeds 1 to 3 ("park sweep: channels 48 still had packets 8000 cycles after their XON"), each built from that draw's files with the draw's command, with the mutant and passing without it.
 The open sweep of ``replay`` catches 90 with seeds 1 to 3: with seed 3 "open sweep: channel 71 was put in XOFF with packet 2055 open and below its cap", and with seeds 1 and 2 the group of channel 71 did not open its packets ("open sweep: channels 68, 69, 70, 71 did not all hold a packet open in 3000 cycles"). Why the group stalled with the mutant was not traced.
 The top's draw on commit ``47c3e80`` (``signoff run signoff/wrangell.toml --only mutants -j 6``, 1,503 s) caught 28 of 30 and 17 of 20 in control logic, with the survivors 6, 26, 92, 95 and 109 of its earlier draws.
+In the whole run of commit ``073adc2`` (``runs/signoff_bench_streams.rst``) the partition's draw caught 27 of 30 and 19 of 20, with survivors 1, 2, 19 and 107, and the top's 28 of 30 and 18 of 20, with survivors 6, 26, 92 and 95. Mutant 109 of the top's survivors below is caught there, by one of the three new phases, which was not looked up.
 
 With this bench ``signoff run signoff/wrangell.toml --only bench -j 4`` passed all twelve runs and ``signoff run signoff/wrangell_part.toml --only bench -j 4`` all eleven, each with seed 1, with ``faults`` at 18,085 cycles in 4.0 and 4.2 s.
 Both noted that the runs took 42 s in all, above the 40 s past which the gate-level and mutant checks slow down, although no run took more than 7 s.
