@@ -180,15 +180,15 @@ RX rules
    * - A data word outside a burst
      - Discarded and counted as malformed, except while data is being discarded after an abort. Data words count for the CRC24 in either case.
    * - An end of packet in a control word that closes no burst
-     - Counted as malformed, with no abort.
+     - Counted as malformed, with no abort, except while data is being discarded after an abort.
    * - A burst control word without SOP while data is being discarded
      - Its burst is discarded too.
    * - More spine words in a cycle than the deframer's 8-word queue can take
      - The words that do not fit are dropped, the last word taken carries ``abort``, and data is discarded until a good burst control word with SOP. The group is counted in ``RX_OVERRUNS``.
-   * - A group while the core is in reset, or up to 8 cycles after ``core_rst_n`` rises
-     - Discarded, with every burst partly received before the reset. The deframer leaves reset with its CRC24 at the initial value and its calendar position at slot 0, and it discards until a good burst control word with SOP.
+   * - A group while the core is in reset, or launched before the second rising edge of ``core_clk`` after ``core_rst_n`` rises
+     - Discarded, with every burst partly received before the reset. The group that the PHY launches at the second edge is the first taken, and every later group is taken. A rise inside the reset synchronizer's setup and hold window at the first edge can move this to the third edge. The deframer leaves reset with its CRC24 at the initial value and its calendar position at slot 0. The far end's calendar does not restart with our reset, and the block counts the first control word after reset as slot 0 until a Reset Calendar puts it in step. The deframer discards until a good burst control word with SOP.
 
-After reset the far end's state of every channel is XOFF until its slot arrives in a good control word.
+After reset the far end's state of every channel is XOFF until a good control word arrives in the slot that the deframer counts for it.
 When two good control words of one group carry the same slot, the later one wins.
 
 TX rules
@@ -221,7 +221,7 @@ Bytes after the valid ones are zero in whole 8-byte lanes, because the deframer 
 A partition handles each word as follows, in this order.
 
 1. A word with ``in_sop`` on a channel whose packet is open drops that packet (counted as malformed) and starts a new one.
-2. A word without ``in_sop`` on a channel with no open packet is discarded and counted as malformed, unless the channel is discarding the rest of a dropped packet.
+2. A word without ``in_sop`` on a channel with no open packet, unless the channel is discarding the rest of a dropped packet, is discarded and counted once as malformed, and the channel then discards the rest of the packet without a count.
 3. A ``in_burst_end`` word with ``in_error`` drops the packet (burst error). ``in_error`` on any other word is ignored.
 4. A partial word without ``in_eop`` drops the packet (malformed).
 5. A word that takes the packet beyond 2,048 bytes, which is its 65th word, drops it (too long). A packet of 64 words is accepted.
@@ -305,7 +305,7 @@ The numbers a test needs are these:
    * - Channels not granted XON, and put in XOFF at their next completion
      - those whose XOFF from the far end the partition sees (``fc_upd``)
    * - ``SHARED_CHUNKS`` and ``SHARED_TAGS``, the pool for every packet in flight beyond a channel's own place, which includes every packet that a channel commits while the partition sees it in XOFF
-     - 27 pending chunks and 12 tags
+     - 27 pending chunks and ``IN_FLIGHT`` - 4 tags (12 at 16)
    * - First XON grant after a core reset
      - about 300 cycles
    * - Far end, from our XOFF bit at the TX pins to its last new SOP at the RX pins
@@ -379,12 +379,12 @@ Top page
 Address  Name               Access  Reset       Fields
 =======  =================  ======  ==========  ==============================================================================================================================================
 0x000    ID                 RO      0x574C4B31  Constant. Answered in ``axi_clk``, also in core reset
-0x004    STATUS             RO      live        Bit 0 CORE_RESET, 1 while the slave sees the core in reset. Answered in ``axi_clk``
+0x004    STATUS             RO      live        Bit 0 CORE_RESET, 1 while the slave sees the core in reset. Bits 31:1 read 0. Answered in ``axi_clk``
 0x100    RX_CRC_ERRORS      RO      0           Control words that failed CRC24
 0x104    RX_CTRL_ERRORS     RO      0           Good control words with an undefined EOP_Format, good idle control words with SOP
 0x108    RX_FRAMING_ERRORS  RO      0           Words with sync header 00 or 11, control headers with bit 63 clear
-0x10C    RX_MALFORMED       RO      0           Data words outside a burst (not while discarding), end of packet with no burst, bursts too long or not a multiple of 32 bytes, empty bursts with SOP or end of packet
-0x110    RX_ABORTS          RO      0           Aborts sent on the spine (one per failure outside the discard state)
+0x10C    RX_MALFORMED       RO      0           Data words outside a burst (not while discarding), end of packet with no burst (not while discarding), bursts too long or not a multiple of 32 bytes, empty bursts with SOP or end of packet
+0x110    RX_ABORTS          RO      0           Aborts sent on the spine, at most one per word group
 0x114    RX_OVERRUNS        RO      0           Word groups that lost spine words because the spine queue was full
 0x118    TX_BURSTS          RO      0           Bursts sent on TX
 0x11C    TX_DISCARDS        RO      0           Bursts discarded by the merge, all partitions
@@ -403,7 +403,7 @@ Offset      Name                Access  Reset        Fields
 0x108       IN_ABORT_DROPS      RO      0            Open packets dropped by ``in_abort``, counted 4 cycles after the abort
 0x10C       IN_LONG_DROPS       RO      0            Packets dropped beyond 2,048 bytes
 0x110       IN_SPACE_DROPS      RO      0            Packets dropped because no chunk was free
-0x114       IN_MALFORMED        RO      0            Packets replaced by a new SOP, packets with a partial word before their end, and bursts that continue no packet
+0x114       IN_MALFORMED        RO      0            Packets replaced by a new SOP, packets with a partial word before their end, and packets that continue no open packet
 0x180       CREQ_PACKETS        RO      0            Packets sent to the cluster
 0x184       CRSP_RETURNS        RO      0            Returns taken for an outstanding tag
 0x188       CRSP_ERRORS         RO      0            Returns with ``crsp_error``
@@ -437,9 +437,9 @@ Where requests meet
    * - Case
      - Outcome
    * - AXI read and write valid in the same cycle
-     - The write goes first, and a read of the same address returns the written value. A read that arrives while only one of write address and data is valid goes first.
-   * - AXI access to a core register during a core reset
-     - SLVERR, with read data 0.
+     - The write goes first, and a read of the same address returns the written value. A read that arrives while only one of write address and data is valid goes first. Each time the slave takes an access, it takes a write if its address and data are both valid, and otherwise a valid read.
+   * - AXI access to a partition page or a top counter during a core reset
+     - SLVERR, with read data 0. Unmapped top addresses answer DECERR.
    * - AXI access in flight when a core reset begins
      - SLVERR, or OKAY if the core finished it before the slave saw the reset. The slave sees both edges of the core reset later than the core, so a write answered SLVERR may have taken effect before the reset, but never after it. Its effect is lost with the reset anyway.
    * - AXI access in the first ``axi_clk`` cycle after ``core_rst_n`` rises

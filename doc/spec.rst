@@ -111,7 +111,7 @@ A reset of one domain alone leaves the other domain running.
      - ``cipher<p>_rst_n`` is 0, so the cluster drops partial transfers and all work in flight. ``req_valid`` and ``rsp_ready`` are 0. ``cipher<p>_clk`` keeps running.
      - Unaffected.
    * - AXI4-Lite
-     - ID and STATUS answer normally. Every other address of the core domain answers SLVERR. An access already handed to the core is withdrawn by the handshake and never executes after its SLVERR.
+     - ID and STATUS answer normally. Every address of a partition page and every top counter answers SLVERR, with read data 0. Unmapped top addresses answer DECERR. An access already handed to the core is withdrawn by the handshake and never executes after its SLVERR.
      - ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` are 0. An access in flight has no response. A write already handed to the core completes there or not at all.
    * - State kept
      - None. Packets, counters, flow-control state and cipher handles are lost. Handles read 0 until they are written again.
@@ -291,7 +291,7 @@ A change of ``fc_req_xoff`` shows in the channel's calendar slot 9 to 142 cycles
 A bound applies to an interval when, over the interval and the 8,100 cycles before it, there is no core reset, the far end holds none of the partition's 64 channels in XOFF, the far end completes every packet as the first assumption states and the request side meets the second, and the channel (for the wait) stays below its pending cap.
 
 The second assumption is a property of the partition under the load offered, not of the far end or the cluster.
-It holds while the partition's transmit keeps up with its receive.
+It does not hold under the 7:4:1 mix on the 64 channels of one partition (Throughput), and the bounds then do not apply.
 Under load that transmit limits, such as 2,048-byte packets on all four partitions, a completed packet can wait longer than 1,024 cycles for a pending reservation, and the bounds then do not apply.
 
 The lease has a cost.
@@ -312,7 +312,7 @@ A packet is eligible when its channel is under its pending cap and the packet ha
 It commits at most two packets in three cycles.
 
 A packet is in flight from its commit until the ack of its last burst, or until it is dropped.
-Each channel has one own place, and the partition has a shared pool of ``SHARED_CHUNKS`` (27) pending chunks and ``SHARED_TAGS`` (12) tags.
+Each channel has one own place, and the partition has a shared pool of ``SHARED_CHUNKS`` (27) pending chunks and ``SHARED_TAGS`` (``IN_FLIGHT`` - 4, so 12 at 16) tags.
 A packet that a channel commits while its own place is free and its own view of the far end (Egress) shows XON takes the own place, which is free again when that packet leaves flight.
 Every other packet takes its reserved chunks and its tag from the shared pool until it leaves flight: a channel's further packets while its own place is taken, and every packet that it commits while its own view shows XOFF.
 A packet that does not fit in the pool is parked with the younger packets of its channel.
