@@ -6,7 +6,7 @@ The sign-off command measures most of the targets in the Wrangell-ILKN Specifica
 The project's own checks cover the rest, at both levels, from the flow's build folders.
 Each check prints its progress, ends with ``PASS`` or ``FAIL``, and exits non-zero on a miss.
 A missing, cut-short or unparsed input is a failure, never a pass.
-You run them from the repository's root after ``make place``, the clock check once both levels are routed, or all of them at once with ``make checks``.
+You run them from the repository's root after ``make place``, the clock and scan checks once both levels are routed, or all of them at once with ``make checks``.
 The flat timing check needs the sign-off runs of both levels as well.
 
 .. list-table::
@@ -27,8 +27,8 @@ The flat timing check needs the sign-off runs of both levels as well.
      - Insertion from ``clk_out`` at most 600 ps, skew at most 100 ps across both levels, SRAM clock lead 0 to 100 ps
    * - ``check-scan``
      - ``scripts/check_scan.py``
-     - ``5_place.v`` and ``chains.tcl`` of each level
-     - Every chain shifts its pattern through
+     - ``final.v`` of the partition and ``6_final.v`` of the top, with ``chains.tcl`` of each level
+     - Every one of the 40 chains shifts its pattern through
    * - ``check-xprop``
      - ``scripts/check_xprop.py``
      - The top's RTL files in ``designs/wrangell.json``
@@ -105,14 +105,60 @@ The check also failed on the routed databases with ``INSERTION_LIMIT=500`` (``FA
 Scan shift
 ==========
 
-``make check-scan`` builds a testbench from the stitched netlist and ``chains.tcl`` that holds ``scan_en`` at 1, drives all clocks at the 100 MHz shift rate, and shifts a random pattern through every chain at once.
+``make check-scan`` shifts the netlists that ``make views`` hands off, the partition's ``final.v`` and the top's ``6_final.v`` (``CHECK_NETLIST_wrangell_part``, ``CHECK_NETLIST_wrangell``).
+The buffers that the clock tree, hold repair and the top's ECO put into the scan links are therefore in the simulation.
+For each level it builds a testbench from the netlist and ``chains.tcl`` that holds ``scan_en`` at 1, drives all clocks at the 100 MHz shift rate, and shifts a random pattern through every chain at once.
 Every bit must reach the chain's ``scan_out`` exactly the chain's length later, inverted once for each flop, because the kit's scan flops have only ``QN``.
+The length is the chain's flop count in ``chains.tcl``, so a buffer in a link adds nothing, and a flop gained or lost fails the chain.
 ``scan_in`` changes after the falling edge and ``scan_out`` is sampled before the rising edge, so that a chain led by falling-edge flops has the same latency as one without.
 The kit's RVT cell models stand in for all three threshold flavours, which share their function, and the project's own models stand in for the SRAMs.
-On a failure the check tells you the length and polarity that the chain's output does match, if any.
-It also fails when a scan flop of the netlist stands in no chain, except the spare flops (``eco_spare_*``), which are meant to stay out of every chain until an ECO uses them.
-The top's run reads the partition's netlist for its four copies and the bench's PHY model, and checks the top's own 8 chains (ports 0 to 7).
-The 32 partition chains are checked on the partition's netlist, not yet through the top's ports 8 to 39.
+
+The partition's run shifts its 8 chains.
+The top's run reads the partition's ``final.v`` for its four copies and the bench's PHY model, and shifts all 40 chains from the top's ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chains
+     - Ports
+     - Flops
+   * - 0 to 7
+     - ``scan_in[0..7]`` to ``scan_out[0..7]``
+     - The top's own chains, 7 in ``core_clk`` and chain 7 in ``axi_clk``
+   * - 8 + 8p + k
+     - ``scan_in[8 + 8p + k]`` to ``scan_out[8 + 8p + k]``
+     - Chain k of the partition, through copy ``u_partp``
+
+Each run writes a line per chain with its flop count and result, and a total, to ``build/checks/scan/LEVEL/report.txt``.
+A chain that cannot be shifted fails.
+A missing netlist or chain file, a chain flop that the netlist lacks, a cell without a model, a simulator error and a run of more than 20 minutes each fail every chain of the level.
+On a failure the check tells you the input, length and polarity that the chain's output does match, if any.
+It also fails when a scan flop of either netlist stands in no chain, except the spare flops (``eco_spare_*``), which are meant to stay out of every chain until an ECO uses them.
+Note that a shift does not see the order of the flops within a chain, so a chain that holds its flops in another order than ``chains.tcl`` passes if its length and polarity are right.
+
+The check was seen to fail on each of these copies of the hand-off netlists, given as ``CHECK_NETLIST_wrangell_part`` or ``CHECK_NETLIST_wrangell``, with flops counted from 0 at ``scan_in``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Input
+     - Chains failed
+   * - The partition with the ``SI`` pin of flop 900 of chain 3 left open
+     - 3 at the partition, and 11, 19, 27 and 35 at the top, all unknown
+   * - The partition with the ``SI`` nets of flop 500 of chain 1 and flop 1200 of chain 5 exchanged
+     - 1 and 5 at the partition, and their four copies at the top, with chain 5 matching chain 1's input through 1,054 flops
+   * - The top with the ``SI`` nets of flop 700 of chains 0 and 4 exchanged
+     - 0 and 4, each matching the other's input through 2,342 flops
+   * - The top with ``u_part2``'s ``scan_in[0]`` and ``scan_in[1]`` exchanged
+     - 24 and 25, each matching the other's input
+   * - The top with the input of the hold buffer before flop 1200 of chain 5 left open
+     - 5, unknown
+   * - The top with ``u_part1``'s ``scan_out[3]`` left open
+     - 19, unknown
+   * - A top netlist that does not exist
+     - All 40, ``cannot run``
 
 Four-state reset
 ================

@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
-"""Scan shift simulation through every chain of a stitched netlist"""
+"""Scan shift simulation through every chain of a netlist"""
 
 import argparse
 import glob
 import os
 import random
 import re
+import signal
 import subprocess
 import sys
+import threading
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(?:L|SL)\b")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_R$")
 KIT_GROUPS = ("INVBUF", "SIMPLE", "AO", "OA", "SEQ")
+KEYWORDS = ("module", "input", "output", "inout", "wire", "assign")
 
 
 class Unreadable(Exception):
@@ -45,61 +48,68 @@ def read_chains(path):
     return chains
 
 
-def read_netlist(path, top):
-    """Ports of the top module and the master of every instance."""
+def read_netlist(path, top=None):
+    """Text, module name, ports and instance masters of a netlist of one module."""
     try:
         with open(path) as text:
             netlist = text.read()
     except OSError as error:
         raise Unreadable(f"cannot read {path}: {error}")
-    start = re.search(rf"^module\s+{re.escape(top)}\s*\(", netlist, re.M)
-    if not start:
-        raise Unreadable(f"{path}: no module {top}")
+    modules = re.findall(r"^module\s+(\w+)\s*\(", netlist, re.M)
+    if len(modules) != 1 or (top and modules[0] != top):
+        raise Unreadable(f"{path}: holds modules {', '.join(modules) or 'none'}, expected {top or 'one'} alone")
+    start = re.search(r"^module\s+\w+\s*\(", netlist, re.M)
     end = netlist.find("endmodule", start.end())
+    if end < 0:
+        raise Unreadable(f"{path}: {modules[0]} has no end")
     body = netlist[start.end():end]
-    if end < 0 or re.search(r"^module\s", body, re.M):
-        raise Unreadable(f"{path}: {top} is not the only module, or has no end")
     ports = {}
     for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", body, re.M):
         ports[name] = (direction, int(msb) - int(lsb) + 1 if msb else 0)
     instances = {}
     for master, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", body, re.M):
-        if master in ("input", "output", "inout", "wire", "assign", "module"):
+        if master in KEYWORDS:
             continue
         instances[name[1:] if name.startswith("\\") else name] = master
     if not ports or not instances:
-        raise Unreadable(f"{path}: no ports or instances in {top}")
-    return netlist, ports, instances
+        raise Unreadable(f"{path}: no ports or instances in {modules[0]}")
+    return {"path": path, "text": netlist, "module": modules[0], "ports": ports, "instances": instances}
 
 
-def block_netlists(paths):
-    """Module names and instance masters of the netlists of hardened blocks."""
-    modules, masters, texts = set(), set(), []
-    for path in paths:
-        try:
-            with open(path) as text:
-                netlist = text.read()
-        except OSError as error:
-            raise Unreadable(f"cannot read {path}: {error}")
-        found = set(re.findall(r"^module\s+(\w+)", netlist, re.M))
-        if not found:
-            raise Unreadable(f"{path}: no module")
-        modules |= found
-        masters |= {master for master in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", netlist, re.M)
-                    if master not in ("module", "input", "output", "inout", "wire", "assign")}
-        texts.append(netlist)
-    return modules, masters, texts
+def is_scan_flop(master):
+    return bool(SCAN_FLOP.match(FLAVOUR.sub("_ASAP7_75t_R", master)))
 
 
-def module_names(paths):
-    names = set()
-    for path in paths:
-        try:
-            with open(path) as text:
-                names.update(re.findall(r"^\s*module\s+(\w+)", text.read(), re.M))
-        except OSError as error:
-            raise Unreadable(f"cannot read {path}: {error}")
-    return names
+def check_flops(chains, netlist):
+    """Every chain flop is a scan flop of the netlist."""
+    for chain in chains:
+        for flop in chain["flops"]:
+            master = netlist["instances"].get(flop)
+            if master is None:
+                raise Unreadable(f"chain flop {flop} is not in {netlist['path']}")
+            if not is_scan_flop(master):
+                raise Unreadable(f"chain flop {flop} of {netlist['path']} is a {master}, not a QN-only scan flop")
+
+
+def loose_flops(chains, netlist, spare_prefix):
+    """Spare scan flops and other scan flops that no chain holds."""
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    loose = sorted(name for name, master in netlist["instances"].items() if is_scan_flop(master) and name not in chained)
+    strays = [name for name in loose if not name.startswith(spare_prefix)]
+    return len(loose) - len(strays), strays
+
+
+def port_bits(chains, ports, side):
+    """Each bit of the scan bus carries exactly one chain."""
+    name = chains[0][side]
+    width = max(ports[name][1], 1)
+    bits = sorted(chain[f"{side}_bit"] for chain in chains)
+    if bits != list(range(width)):
+        unused = sorted(set(range(width)) - set(bits))
+        doubled = sorted({bit for bit in bits if bits.count(bit) > 1})
+        outside = sorted(bit for bit in bits if bit >= width)
+        raise Unreadable(f"{name}[{width - 1}:0] does not carry one chain a bit (unused {unused[:4]}, doubled {doubled[:4]}, outside {outside[:4]})")
+    return width
 
 
 def testbench(top, ports, chains, cycles, clocks, scan_enable, period, out):
@@ -156,22 +166,26 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) clock = ~clock;
 
-  // Find the lag and polarity at which a failing chain's output matches
+  // Find the input, lag and polarity at which a failing chain's output matches
   function automatic string diagnose(int chain);
-    for (int lag = 1; lag < CYCLES - 32; lag++) begin
-      for (int polarity = 0; polarity < 2; polarity++) begin
-        bit match = 1;
-        for (int cycle = lag; cycle < CYCLES && match; cycle++) begin
-          if (seen[cycle][chain] !== (pattern[cycle - lag][chain] ^ polarity[0])) match = 0;
+    for (int source = 0; source < CHAINS; source++) begin
+      int origin;
+      origin = (chain + source) % CHAINS;
+      for (int lag = 1; lag < CYCLES - 32; lag++) begin
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          bit match = 1;
+          for (int cycle = lag; cycle < CYCLES && match; cycle++) begin
+            if (seen[cycle][chain] !== (pattern[cycle - lag][origin] ^ polarity[0])) match = 0;
+          end
+          if (match) return $sformatf("the output matches scan_in[%0d] through %0d flops with %s inversions", IN_BIT[origin], lag, polarity ? "odd" : "even");
         end
-        if (match) return $sformatf("the output matches a chain of %0d flops%s", lag, polarity ? " with odd inversions" : " with even inversions");
       end
     end
-    return "the output matches no chain length";
+    return "the output matches no input at any length";
   endfunction
 
   initial begin
-    int failed = 0;
+    static int failed = 0;
     $readmemb("patterns.mem", pattern);
     $display("scan: shifting %0d cycles through %0d chains", CYCLES, CHAINS);
 
@@ -220,46 +234,111 @@ endmodule
 """)
 
 
+def write_report(path, title, chains, results):
+    """One line a chain with its length and result, and a total."""
+    rows = [("chain", "path", "flops", "result")]
+    for index, chain in enumerate(chains):
+        result, note = results.get(index, ("FAIL", "not shifted"))
+        rows.append((str(chain["in_bit"]), chain["label"], str(len(chain["flops"])), f"{result}{f' ({note})' if note else ''}"))
+    passed = sum(1 for index in range(len(chains)) if results.get(index, ("FAIL",))[0] == "pass")
+    widths = [max(len(row[column]) for row in rows) for column in range(3)]
+    lines = [title] + ["  ".join(row[column].ljust(widths[column]) for column in range(3)) + "  " + row[3] for row in rows]
+    lines.append(f"total: {len(chains)} chains, {passed} pass, {len(chains) - passed} fail")
+    os.makedirs(os.path.dirname(path) or ".", exist_ok=True)
+    with open(path, "w") as text:
+        text.write("\n".join(lines) + "\n")
+    for line in lines:
+        say(line)
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="the stitched netlist")
-    parser.add_argument("--chains", required=True, help="stitch_chain lines of the flow")
+    parser.add_argument("--netlist", required=True, help="the level's netlist")
+    parser.add_argument("--chains", required=True, help="stitch_chain lines of the level")
     parser.add_argument("--top", required=True)
     parser.add_argument("--cells", required=True, help="folder of the kit's cell models")
     parser.add_argument("--models", nargs="*", default=[], help="the project's models of macros")
     parser.add_argument("--simulator", required=True, help="command that takes a file list and a top")
     parser.add_argument("--out", required=True, help="scratch folder")
+    parser.add_argument("--report", help="table of chains and results, by default report.txt in the scratch folder")
     parser.add_argument("--clock", nargs="+", default=["clk"], help="clock ports, all driven by the shift clock")
-    parser.add_argument("--count", type=int, required=True, help="chains that the level must have")
-    parser.add_argument("--blocks", nargs="*", default=[], help="netlists of hardened blocks in the level")
+    parser.add_argument("--count", type=int, required=True, help="chains that the level itself must have")
+    parser.add_argument("--block", help="netlist of the hardened block that the level instantiates")
+    parser.add_argument("--block-chains", help="stitch_chain lines of the block")
+    parser.add_argument("--block-count", type=int, default=0, help="chains that the block must have")
+    parser.add_argument("--block-instances", nargs="*", default=[],
+                        help="copies of the block, whose chains follow the level's own on the scan ports in this order")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--period", type=float, default=10.0, help="shift clock period in ns")
     parser.add_argument("--extra", type=int, default=96, help="cycles past the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=1200, help="seconds that the simulation may take")
     parser.add_argument("--spare-prefix", default="eco_spare_", help="name prefix of the spare flops, which no chain holds")
     args = parser.parse_args()
+    report = args.report or os.path.join(args.out, "report.txt")
+    title = f"scan shift of {args.top}: {args.netlist}" + (f", {args.block} in {' '.join(args.block_instances)}" if args.block else "")
+    expected = args.count + args.block_count * len(args.block_instances)
+    chains = []
+    if os.path.exists(report):
+        os.remove(report)
 
     try:
-        # Chains and netlist
+        # Chains of the level and of each copy of the block
         say(f"reading {args.chains}")
-        chains = read_chains(args.chains)
-        if len(chains) != args.count:
-            raise Unreadable(f"{args.chains} stitches {len(chains)} chains, the level has {args.count}")
+        own = read_chains(args.chains)
+        if len(own) != args.count:
+            raise Unreadable(f"{args.chains} stitches {len(own)} chains, the level has {args.count}")
+        for chain in own:
+            chains.append(dict(chain, label=f"{chain['in']}[{chain['in_bit']}] to {chain['out']}[{chain['out_bit']}]"))
+        if args.block:
+            if not args.block_chains or not args.block_instances:
+                raise Unreadable("a block needs its chains and instances")
+            say(f"reading {args.block_chains}")
+            inner = read_chains(args.block_chains)
+            if len(inner) != args.block_count:
+                raise Unreadable(f"{args.block_chains} stitches {len(inner)} chains, the block has {args.block_count}")
+            for copy, instance in enumerate(args.block_instances):
+                base = len(own) + copy * len(inner)
+                for chain in inner:
+                    in_bit, out_bit = base + chain["in_bit"], base + chain["out_bit"]
+                    label = f"{own[0]['in']}[{in_bit}] to {own[0]['out']}[{out_bit}] through {instance} chain {chain['in_bit']}"
+                    chains.append({"in": own[0]["in"], "out": own[0]["out"], "in_bit": in_bit, "out_bit": out_bit,
+                                   "flops": [f"{instance}/{flop}" for flop in chain["flops"]], "label": label})
+        chains.sort(key=lambda chain: chain["in_bit"])
+        if len(chains) != expected:
+            raise Unreadable(f"{len(chains)} chains read, {expected} expected")
         say(f"{len(chains)} chains of {min(len(chain['flops']) for chain in chains)} to {max(len(chain['flops']) for chain in chains)} flops")
+
+        # Netlists: ports, chain flops and the copies of the block
         say(f"reading {args.netlist}")
-        netlist, ports, instances = read_netlist(args.netlist, args.top)
-        for name in args.clock + [args.scan_enable, chains[0]["in"], chains[0]["out"]]:
+        level = read_netlist(args.netlist, args.top)
+        ports = level["ports"]
+        for name in args.clock + [args.scan_enable, own[0]["in"], own[0]["out"]]:
             if name not in ports:
                 raise Unreadable(f"{args.top} has no port {name}")
         for chain in chains:
-            if chain["in"] != chains[0]["in"] or chain["out"] != chains[0]["out"]:
+            if chain["in"] != own[0]["in"] or chain["out"] != own[0]["out"]:
                 raise Unreadable("chains use more than one scan_in or scan_out bus")
-            for flop in chain["flops"]:
-                master = instances.get(flop)
-                if master is None:
-                    raise Unreadable(f"chain flop {flop} is not in the netlist")
-                if not SCAN_FLOP.match(FLAVOUR.sub("_ASAP7_75t_R", master)):
-                    raise Unreadable(f"chain flop {flop} is a {master}, not a QN-only scan flop")
+        port_bits(chains, ports, "in")
+        port_bits(chains, ports, "out")
+        check_flops(own, level)
+        spares, strays = loose_flops(own, level, args.spare_prefix)
+        netlists = [level]
+        if args.block:
+            say(f"reading {args.block}")
+            block = read_netlist(args.block)
+            for instance in args.block_instances:
+                if level["instances"].get(instance) != block["module"]:
+                    raise Unreadable(f"{args.top} has no instance {instance} of {block['module']}")
+            copies = [instance for instance, master in level["instances"].items() if master == block["module"]]
+            if sorted(copies) != sorted(args.block_instances):
+                raise Unreadable(f"{args.top} holds {block['module']} as {', '.join(sorted(copies))}")
+            check_flops(inner, block)
+            block_spares, block_strays = loose_flops(inner, block, args.spare_prefix)
+            spares += block_spares * len(copies)
+            strays += [f"{block['module']}/{name}" for name in block_strays]
+            netlists.insert(0, block)
 
         # Models: the kit's RVT cells for every flavour, since the flavours share one function
         kit = []
@@ -269,34 +348,40 @@ def main():
                 raise Unreadable(f"expected one {group} model file in {args.cells}, found {len(found)}")
             kit += found
         kit.append(os.path.join(args.cells, "empty.v"))
-        blocks, block_masters, block_texts = block_netlists(args.blocks)
-        models = module_names(kit + args.models) | blocks
-        used = {FLAVOUR.sub("_ASAP7_75t_R", master) for master in set(instances.values()) | block_masters}
+        models = set()
+        for path in kit + args.models:
+            try:
+                with open(path) as text:
+                    models.update(re.findall(r"^\s*module\s+(\w+)", text.read(), re.M))
+            except OSError as error:
+                raise Unreadable(f"cannot read {path}: {error}")
+        models |= {netlist["module"] for netlist in netlists}
+        used = {FLAVOUR.sub("_ASAP7_75t_R", master) for netlist in netlists for master in netlist["instances"].values()}
         missing = sorted(used - models)
         if missing:
             raise Unreadable(f"no model for {', '.join(missing[:8])}")
-        say(f"{len(instances)} instances of {len(used)} cells, every one modelled")
+        say(f"{sum(len(netlist['instances']) for netlist in netlists)} instances of {len(used)} cells, every one modelled")
     except Unreadable as error:
         say(f"FAIL cannot run: {error}")
+        if chains:
+            write_report(report, title, chains, {index: ("FAIL", "cannot run") for index in range(len(chains))})
+        else:
+            say(f"total: {expected} chains, 0 pass, {expected} fail (cannot run)")
         sys.exit(2)
 
     # Scan flops in no chain: only the spares may stand there
-    chained = {flop for chain in chains for flop in chain["flops"]}
-    loose = sorted(name for name, master in instances.items()
-                   if SCAN_FLOP.match(FLAVOUR.sub("_ASAP7_75t_R", master)) and name not in chained)
-    strays = [name for name in loose if not name.startswith(args.spare_prefix)]
-    say(f"{len(loose) - len(strays)} spare scan flops ({args.spare_prefix}*) in no chain")
+    say(f"{spares} spare scan flops ({args.spare_prefix}*) in no chain")
     if strays:
         say(f"FAIL {len(strays)} scan flops that are not spares are in no chain: {', '.join(strays[:4])}")
+        write_report(report, title, chains, {index: ("FAIL", "not shifted, a scan flop is in no chain") for index in range(len(chains))})
         sys.exit(1)
 
-    # Scratch netlist, flop wrappers, patterns and testbench
+    # Scratch netlist, patterns and testbench
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "netlist.v"), "w") as text:
-        for source in block_texts + [netlist]:
-            text.write(FLAVOUR.sub("_ASAP7_75t_R", source))
-    longest = max(len(chain["flops"]) for chain in chains)
-    cycles = longest + args.extra
+        for netlist in netlists:
+            text.write(FLAVOUR.sub("_ASAP7_75t_R", netlist["text"]))
+    cycles = max(len(chain["flops"]) for chain in chains) + args.extra
     draw = random.Random(args.seed)
     with open(os.path.join(args.out, "patterns.mem"), "w") as text:
         for cycle in range(cycles):
@@ -306,27 +391,42 @@ def main():
         for path in kit + [os.path.abspath(path) for path in args.models] + ["netlist.v", "scan_shift_tb.sv"]:
             text.write(path + "\n")
 
-    # Simulate
+    # Simulate, killing the run's process group at the timeout
     say(f"simulating {cycles} shift cycles in {args.out}")
     log_path = os.path.join(args.out, "sim.log")
     with open(log_path, "w") as log:
-        run = subprocess.Popen(args.simulator.split() + ["files.f", "scan_shift_tb"], cwd=args.out,
+        run = subprocess.Popen(args.simulator.split() + ["files.f", "scan_shift_tb"], cwd=args.out, start_new_session=True,
                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        timer = threading.Timer(args.timeout, os.killpg, (run.pid, signal.SIGKILL))
+        timer.start()
         for line in run.stdout:
             log.write(line)
-            if line.startswith("scan:"):
+            if line.startswith("scan:") and not line.startswith("scan: pass chain"):
                 say(line.rstrip()[6:])
         status = run.wait()
+        timer.cancel()
     with open(log_path) as log:
         lines = log.read().splitlines()
-    passes = [line for line in lines if line.startswith("scan: pass chain")]
-    if status != 0 or f"scan: PASS {len(chains)} chains" not in lines or len(passes) != len(chains):
+
+    # Result of each chain; a chain that the log does not pass fails
+    results = {}
+    for line in lines:
+        found = re.match(r"^scan: (pass|FAIL) chain (\d+) \(.*?\): (.*)$", line)
+        if found and int(found.group(2)) < len(chains):
+            results[int(found.group(2))] = ("pass", "") if found.group(1) == "pass" else ("FAIL", found.group(3))
+    finished = status == 0 and f"scan: PASS {len(chains)} chains" in lines
+    if not finished:
+        reason = "the simulation timed out" if status == -9 else f"simulator exit {status}"
+        for index in range(len(chains)):
+            results.setdefault(index, ("FAIL", f"not shifted, {reason}"))
         for line in lines[-10:]:
             if not line.startswith("scan:"):
                 say(f"  {line}")
-        say(f"FAIL (simulator exit {status}, {len(passes)} of {len(chains)} chains pass); log in {log_path}")
+    passed = write_report(report, title, chains, results)
+    if not finished or passed != len(chains):
+        say(f"FAIL ({passed} of {len(chains)} chains pass, simulator exit {status}); report in {report}, log in {log_path}")
         sys.exit(1)
-    say("PASS")
+    say(f"PASS, report in {report}")
 
 
 if __name__ == "__main__":

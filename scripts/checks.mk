@@ -19,10 +19,11 @@ MEMORY_LEAD_LIMIT := 100
 
 # Databases that the checks read; override them to check another stage.
 # Vt and hold-buffer shares are judged on the final layouts, and utilization on the floorplan of the scan netlist.
+# Scan is shifted on the netlists that make views hands off.
 CHECK_DEF_$(PART) ?= $(PART_DIR)/final.def
 CHECK_DEF_$(TOP) ?= $(TOP_DIR)/6_final.def
-CHECK_NETLIST_$(PART) ?= $(PART_DIR)/5_place.v
-CHECK_NETLIST_$(TOP) ?= $(TOP_DIR)/5_place.v
+CHECK_NETLIST_$(PART) ?= $(PART_DIR)/final.v
+CHECK_NETLIST_$(TOP) ?= $(TOP_DIR)/6_final.v
 CLOCK_DB_$(PART) ?= $(PART_DIR)/final.odb
 CLOCK_DB_$(TOP) ?= $(TOP_DIR)/6_final.odb
 CLOCK_PARASITICS ?= extracted
@@ -71,14 +72,16 @@ check-clocks:
 	  --memory-lead $(MEMORY_LEAD_LIMIT) || status=1;) \
 	exit $$status
 
-# Shift through every chain of each level's stitched netlist
+# Shift through every chain: the partition's own 8, then the top's 8 and each copy's 8 from the top's ports
 check-scan:
 	@status=0; \
 	$(PYTHON) scripts/check_scan.py --netlist $(CHECK_NETLIST_$(PART)) --chains $(PART_DIR)/chains.tcl --count $(PART_SCAN_CHAINS) --top $(PART) \
 	  --clock clk --cells $(CELL_MODELS) --models $(MACRO_MODELS) --simulator $(NETLIST_SIM) \
 	  --out $(CHECKS_DIR)/scan/$(PART) || status=1; \
 	$(PYTHON) scripts/check_scan.py --netlist $(CHECK_NETLIST_$(TOP)) --chains $(TOP_DIR)/chains.tcl --count $(TOP_SCAN_CHAINS) --top $(TOP) \
-	  --clock phy_refclk axi_aclk --cells $(CELL_MODELS) --blocks $(CHECK_NETLIST_$(PART)) \
+	  --clock phy_refclk axi_aclk --cells $(CELL_MODELS) \
+	  --block $(CHECK_NETLIST_$(PART)) --block-chains $(PART_DIR)/chains.tcl --block-count $(PART_SCAN_CHAINS) \
+	  --block-instances $(FLAT_BLOCK_INSTANCES) \
 	  --models $(MACRO_MODELS) tb/tb_pkg.sv tb/ilkn_phy_model.sv --simulator $(NETLIST_SIM) \
 	  --out $(CHECKS_DIR)/scan/$(TOP) || status=1; \
 	exit $$status
