@@ -11,6 +11,8 @@ You select a run with ``+test=NAME`` and its random stream with ``+seed=N`` (def
 ``+period_ns`` sets the period of ``phy_refclk`` (default 1.0 ns), and ``axi_aclk`` runs at 2.0 ns.
 The bench builds with ``verilator --binary --timing --timescale 1ns/1ps`` and runs in the simulator as well.
 It uses no DPI, writes no files, overrides no parameter and reads nothing inside the DUT.
+``make bench`` runs the list of ``designs/wrangell.json`` and then the known misses (section Known misses), whose verdicts it prints without letting them change its exit status.
+``make bench-misses`` runs the known misses alone and fails if any of them fails, and ``make bench-run TEST=NAME SEED=N`` runs one run.
 
 Testbench
 =========
@@ -29,6 +31,8 @@ Testbench
      - Package ``tb_pkg``: CRC24, the far end's transmitter and receiver, the per-channel scoreboard, the cipher transform and the AXI4-Lite master tasks
    * - ``tb/cipher_model.sv``
      - One cipher cluster on a link
+   * - ``tb/bench.mk``
+     - The bench's build, the design's list, single runs and the list of known misses
 
 In gate-level runs every flop and memory of the design starts at random or at all ones, and so does every bench variable without an initial value.
 The bench therefore judges no output before the first core reset has reached it, which is 6 ``core_clk`` cycles after ``core_rst_n`` falls at the start of the run (the entry latency in Wrangell-ILKN Specification, section Resets).
@@ -41,7 +45,9 @@ Far end
 
 The far end's transmitter builds the RX word stream one 64-bit word at a time, so that each control word carries the calendar and the CRC24 of the moment it leaves.
 It sends bursts of at most 256 bytes (a multiple of 32 bytes unless the burst ends its packet), either whole packets or bursts of several open packets in turn.
-It keeps the DUT's TX calendar and starts no new packet on a channel whose XOFF left our TX pins 64 cycles or more before, which is the latest that the specification allows.
+It keeps the DUT's TX calendar and starts no new packet on a channel whose XOFF left our TX pins more than 64 cycles before, counted to the packet's burst control word at our RX pins, which is the latest that the specification allows.
+It counts from the cycle in which a calendar slot first shows the channel's XOFF, and an XON in a later slot lets it start packets again at once.
+A run can space the far end's burst control words a given number of word slots apart, with idle control words between them, as BurstShort asks of a sender.
 A run can force a control word with Reset Calendar into the next word group, cutting the current burst at a 32-byte boundary, to deliver an XOFF or XON at a chosen cycle.
 A run can also keep the far end from ending packets, on every channel or on chosen ones, so that its open packets stay open, or start the bursts that end packets a given number of cycles apart.
 While RX is idle, every word is a control word, and a Reset Calendar placed a few words earlier brings any channel's XOFF into a chosen word slot of a chosen group.
@@ -68,6 +74,7 @@ In ``faults`` it also breaks the link's rules on purpose: every 23rd return is l
 The expansion is a function of handle and length, or fixed for a run (32 bytes in ``workload``).
 In ``short_return`` a return keeps the request's whole 256-byte bursts and ends with 1 to 32 bytes, so it can be shorter than its request, as the link allows.
 A packet carries its id, channel and length in its first 8 bytes, so a request or TX packet that matches nothing can be named.
+A packet shorter than 8 bytes has no room for them, so the cluster takes its request for the oldest started and not yet requested packet of the partition with the same bytes.
 
 The cluster takes every request word shown and fails one shown although ``req_ready`` was 0 two cycles earlier. It drives a return word only where ``rsp_ready`` two cycles earlier permits one. It checks that tag and handle stay constant within a packet, that a tag is not reused while it has work in flight, and that the request equals the far end's packet, reached the right partition and carries an allowed handle.
 On ``cipher<p>_rst_n`` at 0 it drops every partial transfer and all work in flight.
@@ -139,7 +146,7 @@ Counters checked at the end of every run, over the events since the last core re
    * - ``IN_ERROR_DROPS``
      - Packets of the partition's channels that the far end closed with a failed burst, outside a core reset, less up to ``IN_SPACE_DROPS``
    * - ``IN_SPACE_DROPS``
-     - 0, except in a partition where a channel may have taken more chunks after its XOFF than admission keeps for it
+     - 0, except in a partition where a channel may have taken more chunks after its XOFF than admission keeps for it. In ``window_flood``, 0 in every partition
    * - ``IN_MALFORMED``, ``IN_ABORT_DROPS``
      - The counts of the RX reference (below), each less up to ``IN_SPACE_DROPS``. ``IN_ABORT_DROPS`` is not judged in ``short``, whose overruns the reference does not follow.
    * - Partition ``STATUS``
@@ -159,8 +166,8 @@ The reference applies the partition's rules to each spine word (Wrangell-ILKN In
 The spine, the partitions' pin registers and the context pipeline keep the order of words and aborts, so these counts do not depend on timing.
 
 Two cases remain that the reference cannot decide.
-After a core reset the deframer takes its first word group within 8 cycles of ``core_rst_n`` rising, and a group that it skips can hold the burst control word that ends its discard.
-Nine copies of the reference therefore start in the nine cycles after the rise, and the counters of all partitions must match one copy.
+After a core reset the deframer takes its first word group from the one launched at the second rising edge of ``core_clk`` after ``core_rst_n`` rises, or the third when the rise falls in the synchronizer's window (Wrangell-ILKN Interface, section RX rules), and a group that it skips can hold the burst control word that ends its discard.
+Nine copies of the reference start in the nine cycles after the rise, and the counters of all partitions must match one copy.
 A run prints every copy's counts when they differ.
 In ``reset_core`` with seeds 1 to 3 they differed in one seed on each RTL of the Results, and the counters matched the copy that starts in the first or second cycle after the rise, where the synchronizer lets the deframer start.
 A drop for space, which the reference does not model, leaves a packet that the reference still holds open, so either count may then be lower by up to ``IN_SPACE_DROPS``.
@@ -193,7 +200,7 @@ Runs
      - DR-5, DR-11
      -
    * - ``reset_axi``
-     - Two AXI resets (exactly 8 ns, and 40 ns) with a handle write in flight while traffic flows. The slave's outputs must be low from the fifth axi cycle of a reset, ID must answer in the first cycle after it, and handles and traffic are kept. Then address decode, read-only and unmapped writes, handle writes with strobes 0001, 0010 and 1100 on every partition, and a read in the cycle of a write to the same handle. Then eight resets of 8 ns, 3 to 10 axi cycles into a handle write to channel 97, while partition 1 alone takes 1,500-byte packets at the full PHY rate, each followed in its first cycle by a read of that handle, which must answer OKAY with the old or the new value. Last, 88-byte packets on one channel of partition 1 at the full PHY rate give the partition a spine word in every cycle, so that a handle write to another of its channels cannot finish there. An AXI reset of 8 ns starts 4 axi cycles after the write was taken, when the core side already holds it, and a read of that handle follows in the first cycle after the reset. The slave must keep the read from the core side until the write has finished, so the read answers OKAY with the old or the new value, and a read after the stream must give the same value.
+     - Two AXI resets (exactly 8 ns, and 40 ns) with a handle write in flight while traffic flows. The slave's outputs must be low from the fifth axi cycle of a reset, ID must answer in the first cycle after it, and handles and traffic are kept. Then address decode, read-only and unmapped writes, handle writes with strobes 0001, 0010 and 1100 on every partition, and a read in the cycle of a write to the same handle. Then eight resets of 8 ns, 3 to 10 axi cycles into a handle write to channel 97, while partition 1 alone takes 1,500-byte packets at the full PHY rate, each followed in its first cycle by a read of that handle, which must answer OKAY with the old or the new value. Last, 88-byte packets on one channel of partition 1 at the full PHY rate give the partition a spine word in every cycle, so that a handle write to another of its channels cannot finish there. An AXI reset of 8 ns starts 4 axi cycles after the write was taken, when the core side already holds it, and a read of that handle follows in the first cycle after the reset. The slave must keep the read from the core side until the write has finished, so the read answers OKAY with the old or the new value, and a read after the stream must give the same value. After the drain the register reads of ``reg_offsets`` end the run.
      - DR-11
      -
    * - ``interleave``
@@ -240,6 +247,14 @@ Runs
      - 576-byte packets on partition 1 at 12 of 32 word groups give the other channels' TX over 1,000 cycles. The other partitions then fill TX with 2,048-byte packets, which stretches our calendar round, and two channels of partition 1, each taken at a fresh XON grant, are held in XOFF at the far end in turn, with six 2,048-byte packets each and RX to themselves, until each has 4 of them in flight or its count has stood for 400 cycles. With the 576-byte load back for 1,400 cycles and the hold kept 1,024 cycles longer, every other channel must keep its own place (Wrangell-ILKN Specification, section Cipher requests): a packet whose channel has no packet between request and TX must be requested within 1,024 cycles (``REQUEST_CYCLES``) of its EOP or of its channel's last delivery, whichever is later. The other channels' TX over the last 1,000 cycles of the load must not be zero, and it is printed beside the first but not judged against it, because the held channels may leave every other channel only its own place. The held channels are then released, their packets that never started are withdrawn, and every other packet must arrive. Last, channel 70 alone keeps three 2,048-byte packets queued while the far end holds the other 63 channels of partition 1 in XOFF, so that admission holds them back and the channel loses XON only at its pending cap, with returns at the cluster's longest latency of 128 cycles. Over 3,000 cycles after a 1,000-cycle start, whenever a delivery finds the channel with 4 tags in use (``STATUS``) and a completed packet waiting, ``STATUS`` must show 4 tags again before the next delivery, because the next packet takes the place of the one acked. The channel's TX rate over the window is printed.
      - W-3, C-9
      - ``one_channel_gbps``
+   * - ``reg_offsets``
+     - Every one of the 256 handles is written with a value of its own, and packets of 64 to 600 bytes run over all channels for 1,500 cycles. After the drain every register of the top's page and of the four partition pages, with the handles of channels 0, 1, 62 and 63 of each page, 95 in all, is read at its aligned address and with address bits 1:0 at 1, 2 and 3. The four reads of a register must give the same response and data, and the aligned read must give OKAY, the written value of a handle, and the interface's value of ``ID``, the top's ``STATUS`` (0), each partition's ``STATUS`` (``0x0000_4040``) and ``CONFIG`` (``0x0000_100p``).
+     -
+     -
+   * - ``window_flood``
+     - Channel 157 (channel 29 of partition 2) alone carries 4-byte packets back to back, with a burst control word every 5 word slots and idle control words between them, which is 0.8 packets and 0.8 spine words per cycle. The far end starts a packet whenever its XOFF rule allows, until cycle 12,000. The clusters take every request at once and return it, as long as the request, 8 to 128 cycles later. After the drain every packet started must have reached the cluster and been delivered, and ``IN_SPACE_DROPS`` must read 0 in every partition. The run is a known miss and is not in the design's list.
+     -
+     - ``space_drops``, ``late_starts``
 
 The end of ``admission`` fills the pending buffer of an idle partition with held returns, first in partition 2 and then in partition 0, while short returns come and go beside them.
 The allocator takes the lowest free chunk of each parity in turn, so 2,048-byte packets whose 2,112-byte returns are held in XOFF take the pending buffer from chunk 0.
@@ -315,6 +330,19 @@ Until the three hold XON, the far end therefore ends no packet of the partition 
 Packets end at least 64 cycles apart, so that the request side has read one before the next completes.
 Built with this bench against the RTL of commit ``664a53a``, before the lease, the run fails with seeds 1 to 3: the busy channels hold XON for all 9,800 cycles, and the grant check reports that partition 2 granted no XON on our TX calendar for more than 8,233 cycles while channel 131 waited.
 With the lease the waiting channel is granted 1,048 cycles after the third grant.
+
+``reg_offsets`` checks that the slave ignores bits 1:0 of ``s_axi_araddr`` on every page (Wrangell-ILKN Interface, section Ports of wrangell).
+The reads run with the DUT idle, so that no counter moves between the four reads of a register.
+A register that reads 0 cannot show a read that lands on nothing, so the run writes every handle first and reads the counters after traffic.
+The reads take about 8,500 cycles.
+The sign-off takes at most twelve runs, so the design's lists carry the reads as the last phase of ``reset_axi``, and ``+test=reg_offsets`` runs them alone with its own handles and traffic.
+
+``window_flood`` builds the loss of case W-1 (Design review) from a far end that keeps the rule of Wrangell-ILKN Specification, section Flow control.
+Admission reserves 8 chunks for each packet that a channel may still start or complete, two packets for an XON channel, but each 4-byte packet takes a whole chunk of its own, and the far end may start as many packets as it likes until 64 cycles after our calendar shows the XOFF.
+The run keeps 32 packets queued on the channel, so the far end sends whenever the rule allows, and its burst spacing keeps BurstShort, as a sender on a real link must.
+It allows no drop for space, which the other runs allow in a partition where a channel took more than 8 chunks after its XOFF.
+It prints each change of the channel's calendar bit with the packets started since the last change, and reads partition 2's ``STATUS`` throughout to print the fewest free reassembly chunks.
+``FIGURE space_drops`` is the sum of ``IN_SPACE_DROPS`` over the partitions, and ``FIGURE late_starts`` the most packets that the channel started after one XOFF on our calendar.
 
 Results
 =======
@@ -649,6 +677,40 @@ It is the RTL of commit ``81a57f7``, which no later commit changes, with the twe
      - PASS, 7,075 cycles, ``rx_one_partition_gbps`` 153.8, ``tx_one_partition_gbps`` 163.7
      - PASS, 7,375 cycles, ``rx_one_partition_gbps`` 163.4, ``tx_one_partition_gbps`` 176.5
 
+The table below gives the two runs for the faults of address bits 1:0 and of drops for space, on the RTL of commit ``a8e9b28`` in ``tb/bench.mk``'s build, each run on its own.
+``reg_offsets`` fails there with every seed, because ``part_cfg`` decodes its own registers from offset 0x180 with all twelve address bits.
+Each of the 72 reads that differed was a register from 0x180 up with a value other than 0 (``CREQ_PACKETS``, ``CRSP_RETURNS``, ``OUT_PACKETS``, ``OUT_BURSTS``, ``STATUS`` and ``CONFIG`` of every partition), read as OKAY with 0 at bits 1:0 of 1, 2 and 3 ("reg_offsets: read of 1181 answered 00 with 00000000, but 1180 answered 00 with 00000025" with seed 1).
+With the decode of ``{cfg_addr[11:2], 2'b00}`` in ``part_cfg``, ``reg_offsets`` and ``reset_axi`` pass with seeds 1 to 3, and no read differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``reg_offsets``
+     - FAIL, 19,785 cycles, 72 of 285 reads differed
+     - FAIL, 19,785 cycles, 72 of 285 reads differed
+     - FAIL, 19,785 cycles, 72 of 285 reads differed
+   * - ``window_flood``
+     - FAIL, 17,659 cycles, ``space_drops`` 9, ``late_starts`` 51
+     - FAIL, 17,659 cycles, ``space_drops`` 7, ``late_starts`` 51
+     - FAIL, 17,659 cycles, ``space_drops`` 9, ``late_starts`` 51
+
+In ``window_flood`` with seed 1 our calendar shows channel 157 XON from cycle 3,877 and XOFF from cycle 3,909.
+The far end starts 26 packets in XON and 51 more in the 64 cycles after the XOFF, each of which holds a reassembly chunk of its own until it is requested.
+Partition 2's ``STATUS`` shows no free chunk at the fewest, and 9 packets, the first ending at the RX pins in cycle 3,962, never reach the cluster and are counted in ``IN_SPACE_DROPS``.
+The run reports "window_flood: 9 of 77 packets of channel 157 never reached the cluster", "IN_SPACE_DROPS of partition 2 reads 9, expected 0", and "packet 69 of channel 157 (4 bytes) was never delivered" and the same for the next seven.
+The far end draws nothing in this run, so seeds 2 and 3 send the same 77 packets and change only the cluster's latencies, and they lose 7 and 9 of them.
+The channel is not granted again before cycle 12,000 with any seed.
+
+With the two runs added and the decode mended, ``make bench`` with seed 1 passed all 12 runs of the list in 28.4 s.
+``reset_axi`` took 17,611 cycles and 1.9 s, against 9,043 cycles and 1.5 s without its register reads.
+The figures of the other eleven runs equal those of the bench before the change, and their logs are equal line for line apart from the simulator's closing report, so their random draws are unchanged.
+``window_flood`` followed as a known miss and failed as above.
+
 Gate-level runs
 ---------------
 
@@ -849,6 +911,9 @@ The harnesses are kept outside the repository.
 Known misses
 ============
 
+- ``window_flood`` fails on the present RTL, and no change of admission alone can make it pass (``runs/far_end_window.rst``). A far end that keeps the 64-cycle rule of the XOFF starts more packets of 4 bytes in its reaction time than admission reserves chunks for, because admission counts packets and each such packet takes a whole 256-byte chunk (case W-1, Design review). With seeds 1 to 3 on the RTL of commit ``a8e9b28`` the far end started 77 packets on channel 157, 51 of them after our calendar showed the XOFF, and partition 2 dropped 9, 7 and 9 of them for space, and the same with the decode of address bits 1:0 mended. ``make bench`` runs it after the list and prints its verdict as a known miss, and ``make bench-misses`` runs it alone and fails while it fails.
+- ``window_flood`` stops its traffic at cycle 12,000, and with seeds 1 to 3 the channel was not granted again before then, so the run judges one flood of the channel. It sends 4-byte packets on one channel only. Other loads in which a reservation counted in packets can fall short, such as 2,048-byte packets on the channels of one partition or the throughput workload on one partition, are not run with a far end that uses its whole reaction time.
+- Within ``reset_axi`` most handles and several counters read 0, so for those registers the reads with bits 1:0 set cannot tell a read that lands on nothing from a right one. ``reg_offsets`` on its own gives every handle a value and reads the counters after traffic, but the error counters of both pages, which stay 0 without faults, are judged that way in neither run.
 - The held-channel check judges only channels that the far end holds in XOFF. For every other channel the bench knows no request of its own partition, so a calendar bit that reads XON for a channel that admission holds in XOFF is seen only through the rules on XON time and on XOFF with an open packet.
 - The probes of ``short`` put one channel of each calendar slot in XOFF, so each bit of the field is judged in one slot only. Mutant 4 is caught only where the padding word that it breaks carries slot 0, first at cycle 9,050 with seed 1, in the phase of 8 to 32-byte packets.
 - The pulses that meet a waiting burst behind other partitions go to partition 2 only. Partition 0 gets the earlier pulses of ``replay`` without such a wait, and partitions 1 and 3 get neither. The bench counts the pulses that discarded a later burst from ``TX_DISCARDS`` and ``TX_RETRIES``, not from the merge itself.

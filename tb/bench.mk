@@ -18,7 +18,11 @@ BENCH_PERIOD := $(call bench_design,d["clocks"][0]["period_ns"])
 # simulation models of the macros and the clock-gate cell, which the design's file list leaves out
 BENCH_MODELS := rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_64x64.sv rtl/macros/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: bench bench-build bench-run
+# Runs that fail on the present RTL and stay in as known misses (Wrangell-ILKN Test Plan, section Known misses),
+# each a single plusargs word. The design's list leaves them out, because the sign-off runs that list.
+BENCH_MISSES := +test=window_flood
+
+.PHONY: bench bench-build bench-run bench-misses
 
 bench-build: $(BENCH_BIN)
 
@@ -50,7 +54,8 @@ run_one() { \
 }
 endef
 
-# every run of the design, together
+# Every run of the design, together, and then the known misses. A miss prints its verdict but does not change
+# the exit status.
 bench: $(BENCH_BIN)
 	@$(bench_run_one); \
 	failed=0; total=0; begin=$$(date +%s%N); \
@@ -60,6 +65,21 @@ bench: $(BENCH_BIN)
 	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))'); \
 	millis=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
 	echo "bench: $$((total - failed)) of $$total runs passed in $$((millis / 1000)).$$((millis % 1000 / 100)) s, logs in $(BENCH_DIR)"; \
+	for args in $(BENCH_MISSES); do \
+	  printf 'known miss '; \
+	  run_one "$$args"; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# the known misses alone, failing if any of them fails
+bench-misses: $(BENCH_BIN)
+	@$(bench_run_one); \
+	failed=0; \
+	for args in $(BENCH_MISSES); do \
+	  printf 'known miss '; \
+	  run_one "$$args" || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-misses: $$failed of $(words $(BENCH_MISSES)) known misses failed, logs in $(BENCH_DIR)"; \
 	[ $$failed -eq 0 ]
 
 # one run: make bench-run TEST=name [SEED=n]

@@ -349,6 +349,11 @@ package tb_pkg;
   int rate_acc;
   bit rx_enable = 1;
 
+  // A run can space the far end's burst control words at least burst_gap word slots apart, with idle control
+  // words between them, as a sender that keeps BurstShort does.
+  int burst_gap;
+  int slots_since_burst = 1 << 20;
+
   bit cur_burst;
   packet cur_pkt;
   int cur_words_left;
@@ -506,12 +511,27 @@ package tb_pkg;
   longint space_risk_until[4] = '{default: -1};
   bit space_risk_seen[4];
 
+  // A run can forbid drops for space, so that every packet that the far end starts must arrive.
+  bit space_drops_allowed = 1;
+  bit space_overrun_noted[4];
+
+  // packets that a channel started after its XOFF showed on our calendar, since that XOFF, and the most of any XOFF
+  int late_starts[256];
+  int late_starts_most;
+
   // A packet over 2,048 bytes is dropped at its 65th word, before that word takes a chunk.
   function automatic int chunks_of(int len);
     return ((len > 2048 ? 2048 : len) + 255) / 256;
   endfunction
 
   function automatic void space_risk(int part);
+    if (!space_drops_allowed) begin
+      if (!space_overrun_noted[part])
+        note($sformatf("partition %0d: a channel took more than %0d chunks after its XOFF, no drop for space allowed",
+                       part, RESERVED_CHUNKS));
+      space_overrun_noted[part] = 1;
+      return;
+    end
     if (!space_risk_seen[part])
       note($sformatf("partition %0d: a channel took more than %0d chunks after its XOFF, drops for space allowed",
                      part, RESERVED_CHUNKS));
@@ -583,6 +603,9 @@ package tb_pkg;
     p.sop_cycle = cycle;
     bind_handle(p);
     if (dut_xoff[p.chan]) begin
+      late_starts[p.chan]++;
+      if (late_starts[p.chan] > late_starts_most)
+        late_starts_most = late_starts[p.chan];
       late_chunks[p.chan] += chunks_of(p.len);
       if (late_chunks[p.chan] > RESERVED_CHUNKS)
         space_risk(p.chan / 64);
@@ -699,9 +722,12 @@ package tb_pkg;
       open_offset[chan] = 0;
       open_list.push_back(chan);
       sop = 1;
-    end else if (rx_enable && stray_words == 0 && !fault_is(FAULT_STRAY) && !fault_is(FAULT_EOP_NO_BURST)) begin
+    end else if (rx_enable && stray_words == 0 && !fault_is(FAULT_STRAY) && !fault_is(FAULT_EOP_NO_BURST)
+                 && slots_since_burst >= burst_gap) begin
       chan = pick_burst(sop);
     end
+    if (chan >= 0)
+      slots_since_burst = 0;
 
     // calendar slot of this word
     if (force_slot0) begin
@@ -894,6 +920,7 @@ package tb_pkg;
 
   function automatic logic [65:0] next_word();
     logic [65:0] word;
+    slots_since_burst++;
     if (stray_words > 0) begin
       stray_words--;
       word = {HDR_DATA, {rand32(STREAM_RX), rand32(STREAM_RX)}};
@@ -1071,8 +1098,9 @@ package tb_pkg;
     endfunction
   endclass
 
-  // The deframer takes its first group within 8 cycles after core_rst_n rises (Wrangell-ILKN Interface, section RX
-  // rules), so one copy of the reference starts in each of those cycles, and the counters must match one copy.
+  // The deframer takes its first group at the second or third edge after core_rst_n rises (Wrangell-ILKN Interface,
+  // section RX rules). One copy of the reference starts in each of the nine cycles after the rise, and the counters
+  // must match one copy.
   localparam int RX_START_CYCLES = 9;
   rx_reference rx_refs[RX_START_CYCLES];
 
@@ -1358,6 +1386,7 @@ package tb_pkg;
         xoff = !word[55 - i];
         if (xoff && !dut_xoff[ch]) begin
           dut_xoff_cycle[ch] = cycle;
+          late_starts[ch] = 0;
           late_chunks[ch] = open_pkt[ch] != null ? chunks_of(open_pkt[ch].len) : 0;
           check_open_xoff(ch);
         end
@@ -1560,6 +1589,30 @@ package tb_pkg;
   int cipher_returns;
   longint returned_bytes;
 
+  // A packet shorter than 8 bytes has no room for its id, so take the oldest packet of the partition with the
+  // same bytes that has started and not yet been requested.
+  function automatic int short_packet_id(int part, byte_array_t data);
+    int found;
+    found = -1;
+    for (int c = 64 * part; c < 64 * part + 64; c++)
+      foreach (exp_q[c][i]) begin
+        packet p;
+        bit same;
+        p = exp_q[c][i];
+        if (!p.started || p.requested || p.len != data.size())
+          continue;
+        same = 1;
+        for (int k = 0; k < p.len; k++)
+          same &= p.data[k] == data[k];
+        if (same) begin
+          if (found < 0 || p.id < found)
+            found = p.id;
+          break;
+        end
+      end
+    return found;
+  endfunction
+
   // Check a request against the far end's packet and return the cipher's output for it.
   function automatic void cipher_request(input int part, input int tag, input int handle,
                                          input byte_array_t data, output bit error, output bit spoiled,
@@ -1572,6 +1625,8 @@ package tb_pkg;
     cipher_requests++;
     result = cipher_output(data, handle);
     id = header_id(data);
+    if (id < 0 && data.size() < 8)
+      id = short_packet_id(part, data);
     if (id < 0 || !packets.exists(id)) begin
       fail($sformatf("cipher %0d: request with tag %0d of %0d bytes carries no far-end packet", part, tag, data.size()));
       return;

@@ -3117,6 +3117,199 @@ module wrangell_tb;
       expect_read(handle_addr(c), handle_of[c], RESP_OKAY, "handle of partition 1 at the end");
   endtask
 
+  // Read every register of the top's page and of each partition's page at its aligned address and with address
+  // bits 1:0 at 1, 2 and 3, which the slave ignores (Wrangell-ILKN Interface, section Ports of wrangell). Call it
+  // with the DUT idle, so that no counter moves between the four reads of a register.
+  task automatic check_offset_reads(string run);
+    logic [15:0] addrs[$];
+    longint expected[$];
+    logic [11:0] offsets[15];
+    logic [31:0] aligned;
+    logic [31:0] data;
+    logic [1:0] aligned_resp;
+    logic [1:0] resp;
+    int differed;
+    int edge_channels[4];
+
+    edge_channels = '{0, 1, 62, 63};
+
+    // top page, then each partition page
+    addrs = '{REG_ID, REG_STATUS, REG_RX_CRC_ERRORS, REG_RX_CTRL_ERRORS, REG_RX_FRAMING_ERRORS, REG_RX_MALFORMED,
+              REG_RX_ABORTS, REG_RX_OVERRUNS, REG_TX_BURSTS, REG_TX_DISCARDS, REG_TX_RETRIES};
+    expected = '{ID_VALUE, 0, -1, -1, -1, -1, -1, -1, -1, -1, -1};
+    offsets = '{PART_IN_PACKETS, PART_IN_ERROR_DROPS, PART_IN_ABORT_DROPS, PART_IN_LONG_DROPS, PART_IN_SPACE_DROPS,
+                PART_IN_MALFORMED, PART_CREQ_PACKETS, PART_CRSP_RETURNS, PART_CRSP_ERRORS, PART_CRSP_TAG_ERRORS,
+                PART_CRSP_LENGTH_ERRORS, PART_CRSP_TAG_CHANGES, PART_OUT_PACKETS, PART_OUT_BURSTS, PART_OUT_RETRIES};
+    // the handles of each page's first two and last two channels, which ingress decodes
+    for (int p = 0; p < 4; p++) begin
+      foreach (edge_channels[k]) begin
+        int c;
+        c = 64 * p + edge_channels[k];
+        addrs.push_back(handle_addr(c));
+        expected.push_back(handle_pending[c] < 0 ? longint'(handle_of[c]) : -1);
+      end
+      foreach (offsets[i]) begin
+        addrs.push_back(part_addr(p, offsets[i]));
+        expected.push_back(-1);
+      end
+      addrs.push_back(part_addr(p, PART_STATUS));
+      expected.push_back(PART_STATUS_IDLE);
+      addrs.push_back(part_addr(p, PART_CONFIG));
+      expected.push_back(32'h0000_1000 | p);
+    end
+    note($sformatf("%s: reading %0d registers at address bits 1:0 of 0 to 3", run, addrs.size()));
+
+    differed = 0;
+    foreach (addrs[i]) begin
+      axi_read(addrs[i], aligned, aligned_resp);
+      if (aligned_resp !== RESP_OKAY)
+        fail($sformatf("%s: read of %h answered %b", run, addrs[i], aligned_resp));
+      else if (expected[i] >= 0 && aligned !== 32'(expected[i]))
+        fail($sformatf("%s: read of %h gave %h, expected %h", run, addrs[i], aligned, 32'(expected[i])));
+      for (int low = 1; low < 4; low++) begin
+        axi_read(addrs[i] | 16'(low), data, resp);
+        if (resp !== aligned_resp || data !== aligned) begin
+          differed++;
+          fail($sformatf("%s: read of %h answered %b with %h, but %h answered %b with %h", run, addrs[i] | 16'(low),
+                         resp, data, addrs[i], aligned_resp, aligned));
+        end
+      end
+    end
+    note($sformatf("%s: %0d of %0d reads with address bits 1:0 set differed from the aligned read", run, differed,
+                   3 * addrs.size()));
+  endtask
+
+  // reg_offsets: after traffic through every partition, every register read with address bits 1:0 at 0 to 3
+  task automatic run_reg_offsets();
+    expand_fixed = -1;
+    interleave = 1;
+    max_open = 4;
+
+    // give every handle its own value, so that a read of the wrong register shows
+    note("reg_offsets: writing every handle");
+    for (int c = 0; c < 256; c++)
+      set_handle(c, 16'h4000 + 16'(c * 37));
+    note("reg_offsets: 64 to 600-byte packets over all channels");
+    feed_until(cycle + 1500, 0, 256, 64, 536);
+    drain(3000);
+    check_offset_reads("reg_offsets");
+  endtask
+
+  // window_flood: 4-byte packets on one channel at 0.8 packets per cycle, started whenever the far end's XOFF rule
+  // allows (Wrangell-ILKN Interface, section Flow-control buses), all of which must arrive
+  localparam int FLOOD_CHAN = 157;
+  localparam int FLOOD_BYTES = 4;
+  localparam int FLOOD_GAP_SLOTS = 5;
+  localparam int FLOOD_END_CYCLE = 12000;
+  localparam int FLOOD_QUEUED = 32;
+
+  function automatic int flood_started(longint from, longint to);
+    int count;
+    count = 0;
+    foreach (packets[id])
+      count += packets[id].chan == FLOOD_CHAN && packets[id].started && packets[id].sop_cycle >= from
+               && packets[id].sop_cycle < to;
+    return count;
+  endfunction
+
+  task automatic run_window_flood();
+    int started;
+    int requested;
+    int delivered;
+    int fewest_free;
+    int space_total;
+    logic [31:0] status;
+    logic [31:0] space;
+    bit flood_done;
+    packet lost;
+    expand_fixed = 0;
+    interleave = 0;
+    max_open = 1;
+    rate_valid = 32;
+    burst_gap = FLOOD_GAP_SLOTS;
+    space_drops_allowed = 0;
+    cipher_ready_percent = 100;
+    cipher_gap_percent = 0;
+    cipher_bubble_percent = 0;
+    note($sformatf("window_flood: %0d-byte packets on channel %0d, one burst control word every %0d word slots, until cycle %0d",
+                   FLOOD_BYTES, FLOOD_CHAN, FLOOD_GAP_SLOTS, FLOOD_END_CYCLE));
+
+    // keep the channel's queue full, and watch partition 2's free reassembly chunks and the channel's calendar bit
+    fewest_free = 64;
+    flood_done = 0;
+    fork
+      begin
+        bit xoff;
+        string state;
+        longint changed;
+        longint now;
+        xoff = 1;
+        changed = 0;
+        while (!flood_done) begin
+          cycles(1);
+          if (dut_xoff[FLOOD_CHAN] != xoff) begin
+            xoff = dut_xoff[FLOOD_CHAN];
+            if (xoff) begin
+              state = "XOFF";
+              now = dut_xoff_cycle[FLOOD_CHAN];
+            end else begin
+              state = "XON";
+              now = xon_cycle[FLOOD_CHAN];
+            end
+            note($sformatf("window_flood: channel %0d reads %s on our calendar from cycle %0d, %0d packets started since cycle %0d",
+                           FLOOD_CHAN, state, now, flood_started(changed, now), changed));
+            changed = now;
+          end
+        end
+      end
+      begin
+        while (cycle < FLOOD_END_CYCLE) begin
+          for (int queued = start_q.size(); queued < FLOOD_QUEUED; queued++) begin
+            queue_packet(FLOOD_CHAN, FLOOD_BYTES);
+            start_q[start_q.size() - 1].filler = 1;
+          end
+          cycles(8);
+        end
+        withdraw_filler();
+        flood_done = 1;
+      end
+      while (!flood_done) begin
+        read_reg(part_addr(FLOOD_CHAN / 64, PART_STATUS), status);
+        if (int'(status[6:0]) < fewest_free)
+          fewest_free = status[6:0];
+      end
+    join
+    note("window_flood: traffic stopped, draining");
+    drain(3000);
+
+    // every packet started must have reached the cluster and left on TX
+    started = 0;
+    requested = 0;
+    delivered = 0;
+    foreach (packets[id])
+      if (packets[id].chan == FLOOD_CHAN && packets[id].started) begin
+        started++;
+        requested += packets[id].requested;
+        delivered += packets[id].delivered;
+        if (!packets[id].requested && lost == null)
+          lost = packets[id];
+      end
+    space_total = 0;
+    for (int p = 0; p < 4; p++) begin
+      read_reg(part_addr(p, PART_IN_SPACE_DROPS), space);
+      space_total += space;
+    end
+    note($sformatf("window_flood: %0d packets started, %0d reached the cluster, %0d delivered, at most %0d started after one XOFF on our calendar",
+                   started, requested, delivered, late_starts_most));
+    note($sformatf("window_flood: partition %0d had %0d reassembly chunks free at the fewest, %0d packets dropped for space",
+                   FLOOD_CHAN / 64, fewest_free, space_total));
+    if (requested != started)
+      fail($sformatf("window_flood: %0d of %0d packets of channel %0d never reached the cluster, the first of them packet %0d, which ended at the RX pins in cycle %0d",
+                     started - requested, started, FLOOD_CHAN, lost.id, lost.close_cycle));
+    $display("FIGURE space_drops %0d", space_total);
+    $display("FIGURE late_starts %0d", late_starts_most);
+  endtask
+
   // run selection
   int watchdog_us;
 
@@ -3142,7 +3335,10 @@ module wrangell_tb;
       end
       "faults":      run_faults();
       "reset_core":  run_reset_core();
-      "reset_axi":   run_reset_axi();
+      "reset_axi": begin
+        run_reset_axi();
+        check_offset_reads("reset_axi");
+      end
       "interleave": begin
         run_interleave();
         park_sweep(0);
@@ -3170,6 +3366,8 @@ module wrangell_tb;
       end
       "handle_race": run_handle_race();
       "one_partition": run_one_partition();
+      "reg_offsets": run_reg_offsets();
+      "window_flood": run_window_flood();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

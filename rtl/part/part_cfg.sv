@@ -65,6 +65,7 @@ module part_cfg
   logic        own_reply;
   logic [31:0] own_rdata;
   logic [31:0] own_value;
+  logic [11:0] word_addr;
 
   logic [COUNTERS-1:0] events;
   logic [31:0] counter [COUNTERS];
@@ -120,9 +121,11 @@ module part_cfg
 
   assign a_cfg_valid = forward;
 
-  // Decode the own registers; writes to them are ignored and answer 0
+  // Decode the own registers by word; writes to them are ignored and answer 0
+  assign word_addr = {cfg_addr[11:2], 2'b00};
+
   always_comb begin
-    case (cfg_addr)
+    case (word_addr)
       CREQ_PACKETS:       own_value = counter[0];
       CRSP_RETURNS:       own_value = counter[1];
       CRSP_ERRORS:        own_value = counter[2];
