@@ -10,6 +10,7 @@ all: lint bench
 help:
 	@echo "make lint       lint every RTL file"
 	@echo "make bench      run every testbench run on the RTL"
+	@echo "make bench-misses  run the known misses of the testbench alone"
 	@echo "make model      run the protocol models (outside CI)"
 	@echo "make synth      synthesize both levels"
 	@echo "make place      both levels through global placement"

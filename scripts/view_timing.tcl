@@ -71,8 +71,9 @@ foreach instance $block_instances {
   lappend instance_lines [format "instance %s %s view" $instance $block]
 }
 
-# Read the parasitics, then the mode's constraints as the chip team gets them
+# Read the parasitics, then the mode's constraints as the chip team gets them, at this corner
 read_spef $spef
+set ::SIGNOFF_CORNER $corner
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
