@@ -62,3 +62,9 @@ names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cf
          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
          "cfg_wstrb[2]", "cfg_wstrb[3]"]
 reason = "the bus carries 32-bit words to every partition, and the partition's writable registers hold 16-bit handles in bits 15 to 0"
+
+# Registers are addressed by whole words, so the byte offset within a word is not decoded
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the bus carries byte addresses, and the partition ignores bits 1 and 0 as the register interface requires, so every byte address of a register reads that register"
