@@ -17,6 +17,7 @@ PNR_TOOL := laypnr
 PNR_VERSION_CMD := laypnr --version
 place_and_route = $(PNR_TOOL) -exit
 PNR_HOOKS := $(abspath tools/hooks/pnr_settings.tcl)
+PNR_ECO_HOOKS := $(abspath tools/hooks/pnr_eco.tcl)
 
 # Simulation: poppy
 SIM_TOOL := poppy
@@ -32,7 +33,7 @@ EQUIV_VERSION_CMD := eqcheck --version
 EQUIV_JOB_TEMPLATE := tools/eqcheck_job.yaml.in
 equivalence = $(EQUIV_TOOL) --config
 
-export PNR_HOOKS THREADS
+export PNR_HOOKS PNR_ECO_HOOKS THREADS
 
 .PHONY: tool-versions
 tool-versions:
