@@ -136,15 +136,16 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/route.stamp
 	$(call run_stage,top_route,$(TOP),$(TOP_DIR)/7_global_route.odb,$(TOP_DIR))
 	cat $(TOP_DIR)/reports/route_timing.txt
 
-# Top setup and hold repair on the routed and extracted layout, for the misses that detailed routing leaves
+# Top slew, setup and hold repair on the routed and extracted layout, for the misses that detailed routing leaves
+TOP_ECO_SLEW_MARGIN := 15
 TOP_ECO_SETUP_MARGIN := 10
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_BUFFER_PERCENT := 2
-export TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_BUFFER_PERCENT
+export TOP_ECO_SLEW_MARGIN TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_BUFFER_PERCENT
 
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/6_route.odb FORCE
-	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/6_route.def flow/stages/top_eco.tcl $(STAGE_SCRIPTS) flow/report_corners.tcl $(TOP_SDC) \
-	  $(TOP_PART_VIEWS) --value "$(FILL_CELLS) $(TOP_ROUTE_TIME_LIMIT) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_BUFFER_PERCENT) $(TOP_CTS_CORNERS)"
+	@$(PYTHON) flow/stamp.py $@ $(TOP_DIR)/6_route.def flow/stages/top_eco.tcl $(STAGE_SCRIPTS) $(PNR_ECO_HOOKS) flow/report_corners.tcl $(TOP_SDC) \
+	  $(TOP_PART_VIEWS) --value "$(FILL_CELLS) $(TOP_ROUTE_TIME_LIMIT) $(TOP_ECO_SLEW_MARGIN) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_BUFFER_PERCENT) $(TOP_CTS_CORNERS)"
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/eco.stamp
 	$(call run_stage,top_eco,$(TOP),$(TOP_DIR)/6_route.odb,$(TOP_DIR))

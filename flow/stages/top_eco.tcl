@@ -1,4 +1,4 @@
-# Top setup and hold repair on the routed layout
+# Top slew, setup and hold repair on the routed layout
 
 set ::env(FLOW_CORNER) $::env(TOP_CTS_CORNERS)
 set ::clock_tree_built 1
@@ -21,8 +21,14 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair the setup misses that routing left on long wires, then the hold misses, with the scan enable free as in the earlier repairs
+# Repair the slew misses that routing left on long wires, with the router's settings for a routed design
 remove_fillers
+if {[info exists ::env(PNR_ECO_HOOKS)] && [file exists $::env(PNR_ECO_HOOKS)]} {
+  source $::env(PNR_ECO_HOOKS)
+}
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+
+# Repair the setup misses, then the hold misses, with the scan enable free as in the earlier repairs
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -max_buffer_percent $::env(TOP_ECO_BUFFER_PERCENT)
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -hold_missed_only -max_buffer_percent $::env(TOP_ECO_BUFFER_PERCENT)
