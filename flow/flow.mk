@@ -215,13 +215,13 @@ CTS_BUFFERS := BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW := 40
 # SRAM clock pins lead their input registers by this much at the fast corner, behind buffers of their own.
-# Routing moves the routed lead by -4 to +17 ps from the placed one, and the slow corner's is 1.6 to 1.9 times the fast
-# corner's, so 30 ps puts it near the plan's 50 ps at the slow corner and under 100 ps at worst.
-CTS_MEMORY_LEAD := 30
+# Routing moves the routed lead by -4 to +20 ps from the placed one, and the slow corner's is 1.6 to 2.0 times the fast
+# corner's, so 22 ps puts it near the plan's 50 ps at the slow corner and under 100 ps at worst.
+CTS_MEMORY_LEAD := 22
 CTS_MEMORY_SCENE := FF
 CTS_MEMORY_BUFFER := BUFx12_ASAP7_75t_L
 CTS_MEMORY_REACH := 100
-CTS_MEMORY_DELAY_CELL := BUFx2_ASAP7_75t_R
+CTS_MEMORY_DELAY_CELLS := BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_MEMORY_DELAYS := 6
 CTS_MEMORY_TOLERANCE := 8
 CTS_FORWARDED_CLOCK := clink_clk
@@ -243,7 +243,7 @@ GDS_ALLOW_EMPTY := fakeram.* fakeregfile.*
 PYTHON_EXE ?= python3
 
 export CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MEMORY_LEAD CTS_MEMORY_SCENE CTS_MEMORY_BUFFER CTS_MEMORY_REACH \
-  CTS_MEMORY_DELAY_CELL CTS_MEMORY_DELAYS CTS_MEMORY_TOLERANCE
+  CTS_MEMORY_DELAY_CELLS CTS_MEMORY_DELAYS CTS_MEMORY_TOLERANCE
 export CTS_FORWARDED_CLOCK CTS_LINK_PORTS SETUP_MARGIN HOLD_MARGIN HOLD_DONT_USE PORT_BUFFER ROUTE_HOLD_MARGIN ROUTE_ADJUSTMENT
 export ROUTE_TIME_LIMIT FILL_CELLS
 
@@ -253,7 +253,7 @@ export ROUTE_TIME_LIMIT FILL_CELLS
 $(PART_DIR)/cts.stamp: $(PART_DIR)/5_1_spares.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(PART_DIR)/5_1_spares.def flow/stages/cts.tcl flow/memory_clocks.tcl flow/spare_clocks.tcl flow/report_corners.tcl \
 	  $(STAGE_SCRIPTS) $(PART_SDC) --value "$(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MEMORY_LEAD) $(CTS_MEMORY_SCENE) \
-	  $(CTS_MEMORY_BUFFER) $(CTS_MEMORY_REACH) $(CTS_MEMORY_DELAY_CELL) $(CTS_MEMORY_DELAYS) $(CTS_MEMORY_TOLERANCE) $(CTS_LINK_PORTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DONT_USE) $(PORT_BUFFER) $(REPAIR_CORNERS)"
+	  $(CTS_MEMORY_BUFFER) $(CTS_MEMORY_REACH) $(CTS_MEMORY_DELAY_CELLS) $(CTS_MEMORY_DELAYS) $(CTS_MEMORY_TOLERANCE) $(CTS_LINK_PORTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_DONT_USE) $(PORT_BUFFER) $(REPAIR_CORNERS)"
 
 $(PART_DIR)/6_cts.odb: $(PART_DIR)/cts.stamp
 	$(call run_stage,cts,$(PART),$(PART_DIR)/5_1_spares.odb,$(PART_DIR),,$(REPAIR_CORNERS))

@@ -108,10 +108,43 @@ proc hang_behind_buffer {block iterm root scene wanted cell name reach} {
   puts [format "clock pins: %s kept on %s, at %.1f ps against %.1f ps wanted" [get_full_name $pin] $net $arrival $wanted]
 
   # Add delay buffers beside the pin while it still arrives early, because the tree's nets lie tens of ps apart
-  # A buffer that makes the pin later than early by the same measure above is taken out again.
+  # One buffer behind an SRAM clock pin adds 30 to 40 ps, so each step tries every delay cell and keeps the one that
+  # lands nearest the wanted arrival, lateness counting three times as above, and none if the pin as it is lies nearer.
   set feed [$iterm getNet]
   for {set count 1} {$count <= $::env(CTS_MEMORY_DELAYS) && $wanted - $arrival > $::env(CTS_MEMORY_TOLERANCE)} {incr count} {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_MEMORY_DELAY_CELL)] ${name}_delay$count]
+    set best_cell ""
+    set best_miss [expr {$wanted - $arrival}]
+    foreach cell $::env(CTS_MEMORY_DELAY_CELLS) {
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_delay$count]
+      set delay_net [odb::dbNet_create $block ${name}_delay${count}_clk]
+      $delay_net setSigType CLOCK
+      $iterm disconnect
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $delay_net
+      $iterm connect $delay_net
+      $delay setLocation [expr {$x - [ord::microns_to_dbu 2.0]}] $y
+      $delay setPlacementStatus PLACED
+      global_connect
+      estimate_parasitics -placement
+      set later [scene_arrival $pin $scene]
+      set miss [expr {$later > $wanted ? 3 * ($later - $wanted) : $wanted - $later}]
+      puts [format "clock pins: %s at %.1f ps behind %d delay buffers (%s), wanted %.1f ps" [get_full_name $pin] $later $count $cell $wanted]
+      if {$miss < $best_miss} {
+        set best_cell $cell
+        set best_miss $miss
+        set best_arrival $later
+      }
+      $iterm disconnect
+      [$delay findITerm A] disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_net
+      $iterm connect $feed
+    }
+    if {$best_cell eq ""} {
+      estimate_parasitics -placement
+      break
+    }
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $best_cell] ${name}_delay$count]
     set delay_net [odb::dbNet_create $block ${name}_delay${count}_clk]
     $delay_net setSigType CLOCK
     $iterm disconnect
@@ -122,19 +155,8 @@ proc hang_behind_buffer {block iterm root scene wanted cell name reach} {
     $delay setPlacementStatus PLACED
     global_connect
     estimate_parasitics -placement
-    set later [scene_arrival $pin $scene]
-    puts [format "clock pins: %s at %.1f ps behind %d delay buffers, wanted %.1f ps" [get_full_name $pin] $later $count $wanted]
-    if {$later - $wanted > $wanted - $arrival} {
-      $iterm disconnect
-      [$delay findITerm A] disconnect
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $delay_net
-      $iterm connect $feed
-      estimate_parasitics -placement
-      break
-    }
     set feed $delay_net
-    set arrival $later
+    set arrival [scene_arrival $pin $scene]
   }
   puts [format "clock pins: %s at %.1f ps against %.1f ps wanted" [get_full_name $pin] $arrival $wanted]
   return $buffer
