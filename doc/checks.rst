@@ -64,7 +64,7 @@ The target fails if either corner does.
 
 - Insertion: the latest late arrival at any register or macro clock pin, against 600 ps.
 - Skew: the spread of late arrivals over the register clock pins, against 100 ps.
-- Memory lead: how far each SRAM clock pin arrives ahead of the mean of the registers that launch into its inputs, which must lie between 0 and 100 ps, because each SRAM branch is built about 50 ps ahead of the flops that drive it. The lead over the mean of all the partition's registers is printed beside it for reference.
+- Memory lead: how far each SRAM clock pin arrives ahead of the mean of the registers that launch into its inputs, which must lie between 0 and 100 ps, because each SRAM branch is built ahead of the flops that drive it (Wrangell-ILKN Specification, section Clock). The lead over the mean of all the partition's registers is printed beside it for reference.
 
 The clock tree script writes the launching registers' mean arrival for each SRAM clock pin, and an SRAM without one stops the check.
 The check was seen to fail on a report without those lines (``cannot run: no launching registers``), on one with a launching mean moved to 500 ps (lead 236.5 ps), and on the partition of commit ``ce00b48``, whose two bank 1 high macros led by 133.9 and 159.6 ps.
@@ -73,33 +73,8 @@ A sink with no buffer between it and the root fails the check, so that a databas
 A database that is not routed stops its session, because there is nothing to extract, and the judge refuses reports of different corners or parasitics.
 ``CLOCK_PARASITICS=placement`` times a database before routing on placement estimates instead, as the check did up to the top's floorplan by region, and each report names its corner and parasitics.
 
-The first run on the routed layouts, recorded in Top floorplan by region, failed at the slow corner on the memory lead alone.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 22 18 14 20 14
-
-   * - Corner
-     - Partitions' clock pins
-     - Insertion
-     - Skew
-     - Memory lead
-     - Verdict
-   * - SS
-     - 206.2 to 207.0 ps
-     - 525.8 ps
-     - 55.9 ps
-     - 48.6 to 100.9 ps
-     - FAIL
-   * - FF
-     - 147.2 to 147.7 ps
-     - 341.9 ps
-     - 65.9 ps
-     - 31.0 to 61.0 ps
-     - PASS
-
-The partition's layout of commit ``07ec753`` has the reassembly buffer's bank 0 high macro 100.9 ps ahead of its 153 launching registers at the slow corner, 0.9 ps over the limit, where placement parasitics gave 97.7 ps.
-This miss stays listed until the partition's memory branches are built again.
+The whole run of commit ``8ac9129`` passed at both corners, with the figures in the Specification's table.
+The check failed on the routed partition of commit ``07ec753`` (bank 0 high macro 100.9 ps ahead at the slow corner) and of commit ``ccf1657`` (the register file's write clock 2.8 ps behind its launching registers and bank 0 low 101.2 ps ahead), each of which was mended in the partition's clock tree.
 The check also failed on the routed databases with ``INSERTION_LIMIT=500`` (``FAIL insertion: 525.8 ps``), on the top's database before routing given as ``CLOCK_DB_wrangell`` (``is not routed, so it has nothing to extract``, then ``cannot run``), and, in the judge alone, on the partition's slow-corner report against the top's fast-corner one (``cannot run: the partition was timed at SS``).
 
 Scan shift

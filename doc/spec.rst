@@ -1003,7 +1003,7 @@ The top's own registers hang on a root of their own at the foot of the spine, be
 The tree's inner nets, between its buffers, are routed on M6 and M7 like the trunk, because on the lower layers the router's detours in the crowded band made the band's registers about 70 ps later than the placement estimate on which the tree is balanced against the partitions.
 The partitions are identical, so the top balances the four pins and its own flops against one partition's latency.
 Insertion from ``clk_out`` is limited to 600 ps, and skew to 100 ps across both levels.
-The figures below are measured on the routed layouts with the router's extraction, the partition's final database and the top's, which reads the partition's timing view of the corner (``make check-clocks``, in the run recorded in Top floorplan by region).
+The figures below are measured on the routed layouts with the router's extraction, the partition's final database and the top's, which reads the partition's timing view of the corner (``make check-clocks``, in the whole run of commit ``8ac9129``).
 
 .. list-table::
    :header-rows: 1
@@ -1014,26 +1014,28 @@ The figures below are measured on the routed layouts with the router's extractio
      - Fast corner
      - Limit
    * - Partitions' clock pins from ``clk_out``
-     - 206.2 to 207.0 ps
-     - 147.2 to 147.7 ps
+     - 197.8 to 198.3 ps
+     - 142.2 to 142.7 ps
      -
    * - A partition's latest register behind its clock pin
-     - 318.8 ps
-     - 194.2 ps
+     - 309.0 ps
+     - 186.5 ps
      -
    * - Insertion from ``clk_out``, latest register or macro of both levels
-     - 525.8 ps
-     - 341.9 ps
+     - 507.3 ps
+     - 329.2 ps
      - 600 ps
    * - Skew over the registers of both levels
-     - 55.9 ps
-     - 65.9 ps
+     - 67.8 ps
+     - 72.4 ps
      - 100 ps
    * - Lead of the SRAM clock pins over their launching registers
-     - 48.6 to 100.9 ps
-     - 31.0 to 61.0 ps
+     - 11.8 to 72.9 ps
+     - 20.5 to 36.0 ps
      - 0 to 100 ps
 
-Each SRAM clock pin is hung about 50 ps ahead of the registers that launch into its inputs at the fast corner, and delay buffers beside the pin take up what the tree's nets leave.
-On placement parasitics the leads at the slow corner were 54.5 to 97.7 ps, and on the routed partition one of them, the reassembly buffer's bank 0 high macro, leads by 100.9 ps, over the check's limit (Wrangell-ILKN Checks, section Clock insertion and skew).
+Each SRAM clock pin is hung behind a buffer of its own, aimed 22 ps ahead of the mean arrival of the registers that launch into its inputs, at the fast corner on placement parasitics.
+Routing adds up to about 20 ps to that lead, and the slow corner's lead is 1.6 to 2 times the fast corner's, so the lead stays inside the check's 0 to 100 ps at both corners (Wrangell-ILKN Checks, section Clock insertion and skew).
+Where the tree's nets leave the pin early, delay buffers beside it take up the difference.
+One buffer adds 6 ps (BUFx12) to 40 ps (BUFx2) behind an SRAM pin, so each step takes the size among BUFx2, BUFx4 and BUFx12 that lands nearest the aim, and a late arrival counts three times as much as an early one, because lateness costs hold at the SRAM.
 Each partition drives its ``clink_clk`` pin from its own tree at the insertion of its cipher link flops.
