@@ -572,3 +572,69 @@ Records of the runs that decided something stand beside this table.
      - 0
      - 11,774
      - ``signoff_bench_streams.rst``
+   * - whole sign-off (``make signoff``, ``--record``)
+     - ``0e521fc``
+     - partition
+     - SIGNOFF FAIL: structure (address bits 1:0 read by no logic), 26 checks passed
+     - +68.9
+     - 0
+     - +5.0
+     - 4
+     - 0
+     - 8,777
+     - ``signoff_register_decode.rst``
+   * - whole sign-off (``make signoff``, ``--record``)
+     - ``ccf1657``
+     - partition
+     - SIGNOFF PASS
+     - +68.9
+     - 0
+     - +5.0
+     - 4
+     - 0
+     - 8,777
+     - ``signoff_register_decode.rst``
+   * - whole sign-off (``make signoff``, ``--record``)
+     - ``ccf1657``
+     - top
+     - SIGNOFF FAIL: electrical (slew at one pin, 344.6 ps); goals open; 27 checks passed; ``make checks`` failed on the SRAM clock lead
+     - +62.5
+     - 0
+     - +2.8 (func), +2.6 (shift)
+     - 0
+     - 0
+     - 11,719
+     - ``signoff_register_decode.rst``
+   * - scratch build (``make eco-top check-clocks``, 6 threads)
+     - ``8ac9129``
+     - both
+     - routed, ECO; clock check passed
+     - +24.8 (partition), +52.9 (top), flow
+     - 0
+     - +6.7 (partition), +4.4 (top), flow
+     - 4, 0
+     - 0, 0
+     -
+     - ``signoff_register_decode.rst``
+   * - whole sign-off (``make signoff``, ``--record``)
+     - ``8ac9129``
+     - partition
+     - SIGNOFF PASS, 27 checks passed
+     - +39.3
+     - 0
+     - +6.4
+     - 4
+     - 0
+     - 8,830
+     - ``signoff_register_decode.rst``
+   * - whole sign-off (``make signoff``, ``--record``)
+     - ``8ac9129``
+     - top
+     - SIGNOFF OPEN: goals (one partition) only, 28 checks passed; ``make checks`` passed
+     - +32.1
+     - 0
+     - +3.3 (func), +3.3 (shift)
+     - 0
+     - 0
+     - 11,852
+     - ``signoff_register_decode.rst``
