@@ -35,7 +35,7 @@ The top failed one item of ``electrical``, and ``make checks`` then stopped at t
 The pin over the slew limit is the load of partition 2's ``out_data[147]``, whose wire leaves the partition at (222.2, 145.6) um and runs round the partition's lower-left corner to a buffer at (246.7, 97.3) um, in the area of Top slew after routing.
 The router's own extracted timing of the same layout showed that pin at 371.4 ps and two more just over 320 ps, and the ECO stage on the routed top repaired only setup and hold.
 Commit ``3ed27b6`` adds a slew and load repair with a 15% margin to that stage, ahead of the setup repair.
-A first version with the router's coupling cures left on added 500 buffers, 322 of them for nets that neighbours may couple into, and its detailed route rose from 10 to 39 violations after 24 passes, so it was stopped.
+A first version with the router's coupling cures left on added 500 buffers on 499 nets and resized 177 cells, and the router counted 322 of those nets as needing sharper edges against coupling; its detailed route rose from 10 to 39 violations after 24 passes, so it was stopped.
 Without those cures (``tools/hooks/pnr_eco.tcl``, commit ``f1dc4ba``) the repair added 23 buffers on 21 nets, the route ended clean, and no pin stayed over the limit in the router's timing.
 
 The partition's tree hangs each SRAM clock pin behind a buffer of its own, aimed at a lead over the registers that launch into its inputs at the fast corner on placement parasitics.
