@@ -146,7 +146,7 @@ Counters checked at the end of every run, over the events since the last core re
    * - ``IN_ERROR_DROPS``
      - Packets of the partition's channels that the far end closed with a failed burst, outside a core reset, less up to ``IN_SPACE_DROPS``
    * - ``IN_SPACE_DROPS``
-     - 0, except in a partition where a channel may have taken more chunks after its XOFF than admission keeps for it. In ``window_flood``, 0 in every partition
+     - 0, except in a partition where a channel may have taken more chunks after its XOFF than admission keeps for it. In ``window_flood`` and ``one_partition_no_drops``, 0 in every partition
    * - ``IN_MALFORMED``, ``IN_ABORT_DROPS``
      - The counts of the RX reference (below), each less up to ``IN_SPACE_DROPS``. ``IN_ABORT_DROPS`` is not judged in ``short``, whose overruns the reference does not follow.
    * - Partition ``STATUS``
@@ -255,6 +255,10 @@ Runs
      - Channel 157 (channel 29 of partition 2) alone carries 4-byte packets back to back, with a burst control word every 5 word slots and idle control words between them, which is 0.8 packets and 0.8 spine words per cycle. The far end starts a packet whenever its XOFF rule allows, until cycle 12,000. The clusters take every request at once and return it, as long as the request, 8 to 128 cycles later. After the drain every packet started must have reached the cluster and been delivered, and ``IN_SPACE_DROPS`` must read 0 in every partition. The run is a known miss and is not in the design's list.
      -
      - ``space_drops``, ``late_starts``
+   * - ``one_partition_no_drops``
+     - ``one_partition`` with no drop for space allowed. After the drain every packet started must have been delivered, and ``IN_SPACE_DROPS`` must read 0 in every partition. The run is a known miss and is not in the design's list.
+     -
+     - ``rx_one_partition_gbps``, ``tx_one_partition_gbps``
 
 The end of ``admission`` fills the pending buffer of an idle partition with held returns, first in partition 2 and then in partition 0, while short returns come and go beside them.
 The allocator takes the lowest free chunk of each parity in turn, so 2,048-byte packets whose 2,112-byte returns are held in XOFF take the pending buffer from chunk 0.
@@ -340,7 +344,7 @@ The sign-off takes at most twelve runs, so the design's lists carry the reads as
 ``window_flood`` builds the loss of case W-1 (Design review) from a far end that keeps the rule of Wrangell-ILKN Specification, section Flow control.
 Admission reserves 8 chunks for each packet that a channel may still start or complete, two packets for an XON channel, but each 4-byte packet takes a whole chunk of its own, and the far end may start as many packets as it likes until 64 cycles after our calendar shows the XOFF.
 The run keeps 32 packets queued on the channel, so the far end sends whenever the rule allows, and its burst spacing keeps BurstShort, as a sender on a real link must.
-It allows no drop for space, which the other runs allow in a partition where a channel took more than 8 chunks after its XOFF.
+It allows no drop for space, which the runs of the design's list allow in a partition where a channel took more than 8 chunks after its XOFF.
 It prints each change of the channel's calendar bit with the packets started since the last change, and reads partition 2's ``STATUS`` throughout to print the fewest free reassembly chunks.
 ``FIGURE space_drops`` is the sum of ``IN_SPACE_DROPS`` over the partitions, and ``FIGURE late_starts`` the most packets that the channel started after one XOFF on our calendar.
 
@@ -912,7 +916,8 @@ Known misses
 ============
 
 - ``window_flood`` fails on the present RTL, and no change of admission alone can make it pass (``runs/far_end_window.rst``). A far end that keeps the 64-cycle rule of the XOFF starts more packets of 4 bytes in its reaction time than admission reserves chunks for, because admission counts packets and each such packet takes a whole 256-byte chunk (case W-1, Design review). With seeds 1 to 3 on the RTL of commit ``a8e9b28`` the far end started 77 packets on channel 157, 51 of them after our calendar showed the XOFF, and partition 2 dropped 9, 7 and 9 of them for space, and the same with the decode of address bits 1:0 mended. ``make bench`` runs it after the list and prints its verdict as a known miss, and ``make bench-misses`` runs it alone and fails while it fails.
-- ``window_flood`` stops its traffic at cycle 12,000, and with seeds 1 to 3 the channel was not granted again before then, so the run judges one flood of the channel. It sends 4-byte packets on one channel only. Other loads in which a reservation counted in packets can fall short, such as 2,048-byte packets on the channels of one partition or the throughput workload on one partition, are not run with a far end that uses its whole reaction time.
+- ``one_partition_no_drops`` fails on the present RTL for the same cause. The bench's far end starts packets until 64 cycles after our calendar shows a channel's XOFF in every run, and in the 3,000 cycles of the 7:4:1 mix on partition 3 a channel that completes a packet and starts more in that time takes more chunks than admission keeps for it. With seeds 1 to 3 on the RTL of commit ``8ac9129`` partition 3 dropped 3, 2 and 1 packets for space, and the run reports, with seed 1, "IN_SPACE_DROPS of partition 3 reads 3, expected 0" and "packet 339 of channel 206 (64 bytes) was never delivered". ``one_partition`` in the design's list is the same run with drops for space allowed, which it accepts, so its pass does not show that every packet arrived.
+- ``window_flood`` stops its traffic at cycle 12,000, and with seeds 1 to 3 the channel was not granted again before then, so the run judges one flood of the channel. It sends 4-byte packets on one channel only. Other loads in which a reservation counted in packets can fall short, such as 2,048-byte packets on the channels of one partition, are not run with no drop for space allowed.
 - Within ``reset_axi`` most handles and several counters read 0, so for those registers the reads with bits 1:0 set cannot tell a read that lands on nothing from a right one. ``reg_offsets`` on its own gives every handle a value and reads the counters after traffic, but the error counters of both pages, which stay 0 without faults, are judged that way in neither run.
 - The held-channel check judges only channels that the far end holds in XOFF. For every other channel the bench knows no request of its own partition, so a calendar bit that reads XON for a channel that admission holds in XOFF is seen only through the rules on XON time and on XOFF with an open packet.
 - The probes of ``short`` put one channel of each calendar slot in XOFF, so each bit of the field is judged in one slot only. Mutant 4 is caught only where the padding word that it breaks carries slot 0, first at cycle 9,050 with seed 1, in the phase of 8 to 32-byte packets.

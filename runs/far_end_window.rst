@@ -40,9 +40,38 @@ The partition's outline is fixed at 54.3% utilization on the synthesized scan ne
 A fix therefore needs more storage than the frozen outline and memories give, or a rule for the far end that bounds the packets that it starts in its reaction time.
 Both change the requirements, so the loss stays open as case W-1 and as ``bench_window_flood`` in ``signoff/pending``.
 
+Loss in the one-partition workload
+----------------------------------
+
+The bench's far end keeps the same rule in every run: it starts packets on a channel until 64 cycles after our calendar shows its XOFF.
+The runs of the design's list allow drops for space in a partition once a channel has taken more than 8 chunks after its XOFF, so their passes do not show that every packet arrived.
+A look through the logs of ``make bench`` with seed 1 found that this happened in ``xoff``, ``reset_axi``, ``replay``, ``starve`` and ``one_partition``, and that only ``one_partition`` lost packets: partition 3 counted 3 in ``IN_SPACE_DROPS``, and the bench took them as allowed.
+
+``+test=one_partition_no_drops`` is the same run with no drop for space allowed, and it stays in as a second known miss.
+On the RTL of commit ``8ac9129`` (``make bench-misses``, and ``make bench-run`` with seeds 2 and 3)::
+
+    ERROR cycle 9585: IN_SPACE_DROPS of partition 3 reads 3, expected 0
+    ERROR cycle 9801: packet 339 of channel 206 (64 bytes) was never delivered
+    ERROR cycle 9801: packet 340 of channel 206 (64 bytes) was never delivered
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Run
+     - Seed 1
+     - Seed 2
+     - Seed 3
+   * - ``one_partition_no_drops``
+     - FAIL, 9,801 cycles, 3 dropped for space
+     - FAIL, 7,049 cycles, 2 dropped for space
+     - FAIL, 10,313 cycles, 1 dropped for space
+
+The rates that the run prints (157.0 and 172.2 Gb/s with seed 1) are those of ``one_partition``, because the check changes only the verdict.
+
 Not run
 -------
 
 The run sends 4-byte packets on one channel and judges one flood, because the channel was not granted again before cycle 12,000.
-Longer packets, 2,048-byte packets on the channels of one partition and the throughput workload on one partition lose packets the same way when the far end uses its whole reaction time, but no run of the bench builds those cases.
+Longer packets and 2,048-byte packets on the channels of one partition lose packets the same way when the far end uses its whole reaction time, but no run of the bench builds those cases with no drop allowed.
 No scratch design with packed chunks or a larger queue was built or run, so the storage figures above are estimates from the present RTL's widths.

@@ -3366,6 +3366,10 @@ module wrangell_tb;
       end
       "handle_race": run_handle_race();
       "one_partition": run_one_partition();
+      "one_partition_no_drops": begin
+        space_drops_allowed = 0;
+        run_one_partition();
+      end
       "reg_offsets": run_reg_offsets();
       "window_flood": run_window_flood();
       default:       fail($sformatf("unknown test %s", test));
