@@ -706,8 +706,8 @@ The design has full scan with 40 chains, each on its own top port pair.
 Each partition has 8 chains and the top has 8, 7 in ``core_clk`` and 1 in ``axi_clk``.
 Top chains use ports 0 to 7 and partition p uses ports 8 + 8p to 15 + 8p.
 Falling-edge flops start their chains, so no lockup latch is needed, and a chain never ends on a synchronizer's first stage.
-A partition's 13,917 flops make chains of 1,739 or 1,740 flops.
-The top's 16,377 ``core_clk`` flops make seven chains of 2,339 or 2,340, which take about 23 us to load at 100 MHz, and its 104 ``axi_clk`` flops the eighth (``make check-scan`` on the routed netlists of commit ``1fad2e9``).
+A partition's 14,029 flops make chains of 1,753 or 1,754 flops.
+The top's 16,393 ``core_clk`` flops make seven chains of 2,341 or 2,342, which take about 23 us to load at 100 MHz, and its 104 ``axi_clk`` flops the eighth (``make checks`` on the routed netlists of the whole run of commit ``8ac9129``).
 A shift simulation passes a pattern through every chain.
 
 Each level also carries spare cells for metal-only ECOs, which a stage of the flow adds between detailed placement and the clock tree (``make spares-part``, ``make spares-top``).
