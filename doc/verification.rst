@@ -619,7 +619,7 @@ In ``reset_core`` the reference gave 0, 0, 1 and 2 malformed packets with seed 1
 
 The bench then gave each process that draws in a clock edge a random stream of its own: the far end's RX words, each of the four cipher clusters and the test itself.
 Before, the RX words and the clusters drew from one stream in the same edge, in an order that Verilator chose for each build, so a seed named a draw only for one build.
-``one_partition`` with seed 1 then gave 146.0 and 169.0 Gb/s in ``tb/bench.mk``'s build and 155.3 and 154.8 Gb/s in the sign-off's build of the same RTL, the figures of the release run.
+``one_partition`` with seed 1 then gave 146.0 and 169.0 Gb/s in ``tb/bench.mk``'s build and 155.3 and 154.8 Gb/s in the sign-off's build of the same RTL, the figures of the release run of commit ``dfc8ae9``.
 With the streams apart, ``signoff run signoff/wrangell.toml --only bench`` gave exactly the figures of ``tb/bench.mk``'s build with seed 1 (``rx_gbps`` 244.6, ``tx_gbps`` 242.5, ``xoff_cycles`` 16, ``rx_one_partition_gbps`` 157.0, ``tx_one_partition_gbps`` 172.2).
 Every draw changed with it, so the table below replaces the figures above for this bench.
 It is the RTL of commit ``81a57f7``, which no later commit changes, with the twelve runs, the drop sweep in ``admission``, the park sweep in ``interleave`` and the open sweep in ``replay``, and seeds 1 to 3, run six at a time in ``tb/bench.mk``'s build. Every run passes with every seed, and the 36 runs took 36.7 s.

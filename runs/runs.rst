@@ -638,3 +638,25 @@ Records of the runs that decided something stand beside this table.
      - 0
      - 11,852
      - ``signoff_register_decode.rst``
+   * - release run (``make signoff``, ``--release``)
+     - ``fb6d7ee``
+     - partition
+     - SIGNOFF PASS, 28 checks passed
+     - +39.3
+     - 0
+     - +6.4
+     - 4
+     - 0
+     - 8,830
+     - ``release_3.rst``
+   * - release run (``make signoff``, ``--release``)
+     - ``fb6d7ee``
+     - top
+     - SIGNOFF FAIL: goals (one partition) only, 29 checks passed; ``make checks`` passed
+     - +32.1
+     - 0
+     - +3.3 (func), +3.3 (shift)
+     - 0
+     - 0
+     - 11,852
+     - ``release_3.rst``
