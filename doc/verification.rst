@@ -92,6 +92,7 @@ Then the far end has nothing left to send, and the counters below must agree.
 
 Three flow-control rules are checked on the TX calendar in every run.
 A channel must not hold XON for more than 472 cycles at our TX pins without the far end opening or closing a packet on it (``XON_IDLE_CYCLES`` at its latest, 320 cycles, plus 4 cycles to the top, one calendar round of 133 cycles, the framer's 5 cycles and 10 for the RX side).
+The reclaim phase of ``handle_race`` does not judge this in partition 1, because with all other channels held by the far end the grant pointer returns to a withdrawn idle channel within a few cycles, often before its calendar slot has shown the XOFF (in a first version of the phase, channel 104 read XON for 476 cycles with seed 3).
 The XOFF latency of every channel is measured as described under Far end.
 A channel with an open packet must not be put in XOFF unless it may have been at its pending cap when the partition decided.
 The bench judges this only for a packet that was open in the partition over the whole window in which that decision fell (from the last calendar slot that showed the channel XON, less 30 cycles, to the slot that shows the XOFF), that no abort or drop can touch, and that is younger than 270 cycles.
@@ -224,7 +225,7 @@ Runs
      - R2-3
      -
    * - ``handle_race``
-     - 24 handle writes, each to a channel of partition 1 on which the far end has a packet open, while 64 to 288-byte packets are offered on every channel of the partition at 25 of 32 word groups. Each is read back, and every handle of the partition is read at the end. At the full PHY rate a packet of 4k + 1 or 4k + 2 data words needs more spine words than a quarter of its slots (Wrangell-ILKN Specification, section Throughput), and a run of them overran the deframer's queue with seeds 2 and 3.
+     - 24 handle writes, each to a channel of partition 1 on which the far end has a packet open, while 64 to 288-byte packets are offered on every channel of the partition at 25 of 32 word groups. Each is read back, and every handle of the partition is read at the end. At the full PHY rate a packet of 4k + 1 or 4k + 2 data words needs more spine words than a quarter of its slots (Wrangell-ILKN Specification, section Throughput), and a run of them overran the deframer's queue with seeds 2 and 3. Then, with every other channel of partition 1 held by the far end, channels 69, 84 and 104 wait for XON together, 84 and 104 send one 64-byte packet each, and 69 sends 48 packets of 4 bytes back to back. From the cycle in which 36 of them wait for their requests, the first calendar slot of 84 and of 104 after 104 cycles must show one of them in XOFF (the reclaim of Wrangell-ILKN Specification, section Admission). The bound is 16 cycles to admission, 3 for its sums, 63 steps and 4 holdoffs of 3 cycles of the reclaim pointer, 1 to the register and 9 to the TX pins.
      - R2-4
      -
    * - ``one_partition``
@@ -789,7 +790,15 @@ Both noted that the runs took 42 s in all, above the 40 s past which the gate-le
 ``faults`` also passed on its own (``make bench-run``) with seeds 1 to 3, in 21,331, 21,577 and 18,229 cycles, and every partition counted its three held packets at the last abort.
 With the bench before the held packets, ``admission`` passed with seeds 2 and 3 (28,879 and 32,711 cycles, against 29,137 with seed 1).
 
-The latest catch is mutant 23, ``open_q[46]`` of ``ingress`` stuck at 0 where ``open_after`` is formed.
+The latest catch is mutant 92 of the top's draw, bit 4 of the reclaim pointer's increment stuck at 0 in partition 1.
+The pointer then turns through channels 64 to 79 only, so an idle XON channel of 80 to 127 is not reclaimed while the partition is short, and gives XON back only when idle, 257 to 320 cycles after its last packet.
+No run had built the short state with such a channel in XON, and no check judged the time to a reclaim.
+The reclaim phase at the end of ``handle_race`` builds it in partition 1 with idle channels 84 and 104 (see the table of runs).
+With the mutant, built from the draw's files with the draw's command and the present bench, ``handle_race`` failed with seeds 1 to 3 ("reclaim: channels 84 and 104 still read XON on our calendar 104 cycles after partition 1 fell short"), and with no mutant the same binary passed with all three seeds.
+On the RTL it passed with seeds 1 to 3 in 10,697, 10,313 and 10,729 cycles, and each time the first slot after the bound showed one of the two channels in XOFF.
+``signoff run signoff/wrangell.toml --only design,bench,coverage,mutants -j 7`` with this bench then caught 28 of 30 and 19 of 20 in control logic, with survivors 6, 26 and 95, and the same command for the partition caught 27 of 30 and 19 of 20, with survivors 1, 2, 19 and 107 as before. Coverage stayed at 99.9% and 99.7% at the top and 100% at the partition.
+
+The catch before it is mutant 23, ``open_q[46]`` of ``ingress`` stuck at 0 where ``open_after`` is formed.
 The abort count takes channel 46 as closed whenever no word of that channel stands in stage 2, so an abort that finds a packet of channel 46 open counts one packet too few.
 At the end of ``faults`` the far end holds packets open on channel 46 and two other channels of every partition and then fails an idle control word, so no word is in stage 2 at the abort.
 With the mutant, built from the draw's files with the draw's command, ``faults`` failed with seeds 1 to 3 ("IN_ABORT_DROPS of partition 0 rose by 2 at an abort with 3 packets held open"), and the final comparison with the RX reference failed too (10 against 11 in partition 0 with seed 1).
@@ -877,8 +886,6 @@ The survivors of the top's draw are these:
      - Why it survives
    * - 6, the reset of one channel's ``pending_q`` in ``admission`` of partition 1 held on
      - The flag is held at 1, the change that the earlier draw's mutant 5 made to channel 36, which was proved equivalent at ``admission``'s output (below). ``admission`` has not changed since commit ``256308b``, one of the two versions proved, and its channels are alike, so the reasoning holds for any channel, but the proof was not run again for this one. A flag that stays 1 lets the timer of a channel in XOFF count on after its effect, which repeats the effect and changes nothing, and in XON the timer reaches the effect count only together with the idle count, whose revoke wins, or in the cycle in which a packet opens, where it clears ``may_start_q``, which XON masks.
-   * - 92, bit 4 of the reclaim pointer's increment stuck at 0 in partition 1
-     - The pointer turns through channels 64 to 79 only, so an XON channel of 80 to 127 without an open packet is not reclaimed while the partition is short and gives XON back only when idle, 257 to 320 cycles after its last packet, or to the lease at a completion. The specification moves the pointer one channel per cycle, so a reclaim would come within about 80 cycles, but no run builds the short state, in which unsent chunks fall below 8 for every packet of the XON and open channels, with an idle XON channel above 79, and no check judges the time to a reclaim.
    * - 109, ``cipher_req``'s lookup of the shared flag in partition 0, selection and held packet swapped
      - A packet takes the shared flag of the packet held before it, or, while it waits, of the packet selected behind it. A packet committed in XOFF then takes an own place when its neighbour's channel has its own place free and XON, so channels in XOFF can hold more than the pool's 12 tags and 27 chunks, and an XON channel's packet can be parked for want of pool room. The pool check of ``xoff`` commits only packets of channels in XOFF, whose neighbours are in XOFF too, so it never sees the swap, and no run commits packets in XOFF between packets of XON channels with free own places.
    * - 26, ``tx_valid`` stuck at 1 at the PHY

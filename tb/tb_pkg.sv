@@ -319,6 +319,14 @@ package tb_pkg;
   longint xon_cycle[256];
   longint last_activity[256];
 
+  // the last TX control word that carried each channel's calendar bit
+  longint slot_seen_cycle[256];
+
+  // With all but a few channels of a partition held by the far end, the grant pointer comes back to an idle
+  // channel within cycles of its withdrawal, often before its calendar slot has shown the XOFF, so the idle
+  // limit above cannot be judged there.
+  bit few_waiting[4];
+
   // While a channel waits, a partition's XON grants follow each other within GRANT_GAP_CYCLES, and the channel is
   // granted within XON_WAIT_CYCLES, where the far end completes packets within FAR_PACKET_CYCLES and the request
   // side takes them within REQUEST_CYCLES. Both bounds are taken at fc_req_xoff, which our calendar shows 9 to
@@ -1396,8 +1404,9 @@ package tb_pkg;
         end
         if (!xoff)
           xon_seen_cycle[ch] = cycle;
+        slot_seen_cycle[ch] = cycle;
         dut_xoff[ch] = xoff;
-        if (!xoff && open_pkt[ch] == null && cycle > tx_lenient_until
+        if (!xoff && open_pkt[ch] == null && cycle > tx_lenient_until && !few_waiting[ch / 64]
             && cycle - (xon_cycle[ch] > last_activity[ch] ? xon_cycle[ch] : last_activity[ch]) > XON_IDLE_LIMIT) begin
           fail($sformatf("channel %0d has held XON for %0d cycles without a packet", ch,
                          cycle - (xon_cycle[ch] > last_activity[ch] ? xon_cycle[ch] : last_activity[ch])));

@@ -3117,6 +3117,133 @@ module wrangell_tb;
       expect_read(handle_addr(c), handle_of[c], RESP_OKAY, "handle of partition 1 at the end");
   endtask
 
+  // reclaim: while unsent chunks are short of the packets that XON and open channels reserve, idle XON channels
+  // are put back in XOFF as the reclaim pointer passes them (Wrangell-ILKN Specification, section Admission).
+  // The far end holds every channel of partition 1 in XOFF but the flood channel (5) and two idle channels far
+  // from it, which is as many as the room lets a partition hold in XON. Once all three read XON, each idle
+  // channel sends one packet, which restarts its idle timer, and then the flood channel sends 4-byte packets
+  // back to back. At its pending cap it is put in XOFF, and 36 packets waiting for their requests leave at most
+  // 28 unsent chunks, fewer than the 32 of the idle channels' reservations. A completion reaches admission within
+  // 16 cycles of its EOP, the short flag and its sums take 3 more, and the pointer then meets every channel
+  // within 63 steps and 4 holdoffs of 3 cycles. A withdrawal leaves the TX pins 9 cycles later, so the first
+  // calendar slot of the idle channels after RECLAIM_BOUND must show one of them in XOFF. The idle timers cannot
+  // withdraw them before 257 cycles after their packets.
+  localparam int RECLAIM_FLOOD_CHAN = 69;
+  localparam int RECLAIM_PACKETS = 48;
+  localparam int RECLAIM_WAITING = 36;
+  localparam int RECLAIM_BOUND = 16 + 3 + 63 + 4 * 3 + 1 + 9;
+
+  function automatic int reclaim_waiting();
+    int count;
+    count = 0;
+    foreach (packets[id])
+      count += packets[id].chan == RECLAIM_FLOOD_CHAN && packets[id].closed && !packets[id].requested;
+    return count;
+  endfunction
+
+  task automatic run_reclaim();
+    int idle_chans[2] = '{84, 104};
+    packet idle_packets[2];
+    longint give_up;
+    longint short_cycle;
+    longint judged[2];
+    bit found;
+    bit ready;
+    expand_fixed = 0;
+    interleave = 0;
+    max_open = 1;
+    rate_valid = 32;
+    burst_gap = 5;
+    cipher_ready_percent = 100;
+    cipher_gap_percent = 0;
+    cipher_bubble_percent = 0;
+    space_drops_allowed = 0;
+
+    // hold the rest of partition 1 at the far end until admission has withdrawn its grants
+    note($sformatf("reclaim: partition 1 held at the far end but for channels %0d, %0d and %0d", RECLAIM_FLOOD_CHAN,
+                   idle_chans[0], idle_chans[1]));
+    few_waiting[1] = 1;
+    for (int c = 64; c < 128; c++)
+      if (c != RECLAIM_FLOOD_CHAN && !(c inside {idle_chans}))
+        set_far_xoff(c, 1);
+    cycles(1500);
+
+    // wait for all three in XON
+    give_up = cycle + 3000;
+    ready = 0;
+    while (!ready && cycle < give_up) begin
+      cycles(1);
+      ready = !dut_xoff[RECLAIM_FLOOD_CHAN] && !dut_xoff[idle_chans[0]] && !dut_xoff[idle_chans[1]];
+    end
+
+    // restart the idle timers
+    if (ready) begin
+      note($sformatf("reclaim: all three in XON in cycle %0d", cycle));
+      foreach (idle_chans[i]) begin
+        queue_packet(idle_chans[i], 64);
+        idle_packets[i] = start_q[start_q.size() - 1];
+      end
+      give_up = cycle + 200;
+      while (!(idle_packets[0].closed && idle_packets[1].closed) && cycle < give_up)
+        cycles(1);
+      ready = idle_packets[0].closed && idle_packets[1].closed && !dut_xoff[idle_chans[0]] && !dut_xoff[idle_chans[1]];
+    end
+    if (!ready) begin
+      fail("reclaim: the flood channel and the two idle channels never held XON together, each idle one with a packet sent");
+      for (int c = 64; c < 128; c++)
+        set_far_xoff(c, 0);
+      drain(3000);
+      few_waiting[1] = 0;
+      return;
+    end
+    note($sformatf("reclaim: the idle channels' packets started in cycles %0d and %0d", idle_packets[0].sop_cycle,
+                   idle_packets[1].sop_cycle));
+    for (int i = 0; i < RECLAIM_PACKETS; i++)
+      queue_packet(RECLAIM_FLOOD_CHAN, 4);
+
+    // short once the waiting packets leave fewer unsent chunks than the idle channels alone reserve
+    short_cycle = -1;
+    give_up = cycle + 2000;
+    while (short_cycle < 0 && cycle < give_up) begin
+      cycles(1);
+      if (reclaim_waiting() >= RECLAIM_WAITING)
+        short_cycle = cycle;
+    end
+    if (short_cycle < 0) begin
+      fail($sformatf("reclaim: fewer than %0d packets of channel %0d waited for their requests", RECLAIM_WAITING,
+                     RECLAIM_FLOOD_CHAN));
+    end else begin
+      note($sformatf("reclaim: %0d packets of channel %0d wait for their requests from cycle %0d", RECLAIM_WAITING,
+                     RECLAIM_FLOOD_CHAN, short_cycle));
+
+      // take the first slot of each idle channel after the bound
+      judged = '{default: -1};
+      found = 0;
+      while (judged[0] < 0 || judged[1] < 0) begin
+        cycles(1);
+        foreach (idle_chans[i])
+          if (judged[i] < 0 && slot_seen_cycle[idle_chans[i]] >= short_cycle + RECLAIM_BOUND) begin
+            judged[i] = slot_seen_cycle[idle_chans[i]];
+            note($sformatf("reclaim: channel %0d reads %s on our calendar in cycle %0d", idle_chans[i],
+                           dut_xoff[idle_chans[i]] ? "XOFF" : "XON", judged[i]));
+            if (dut_xoff[idle_chans[i]])
+              found = 1;
+          end
+      end
+      if (!found)
+        fail($sformatf("reclaim: channels %0d and %0d still read XON on our calendar %0d cycles after partition 1 fell short",
+                       idle_chans[0], idle_chans[1], RECLAIM_BOUND));
+    end
+
+    // release the partition
+    for (int c = 64; c < 128; c++)
+      set_far_xoff(c, 0);
+    drain(3000);
+    few_waiting[1] = 0;
+    space_drops_allowed = 1;
+    burst_gap = 0;
+  endtask
+
   // Read every register of the top's page and of each partition's page at its aligned address and with address
   // bits 1:0 at 1, 2 and 3, which the slave ignores (Wrangell-ILKN Interface, section Ports of wrangell). Call it
   // with the DUT idle, so that no counter moves between the four reads of a register.
@@ -3364,7 +3491,10 @@ module wrangell_tb;
         run_starve();
         run_two_xoff();
       end
-      "handle_race": run_handle_race();
+      "handle_race": begin
+        run_handle_race();
+        run_reclaim();
+      end
       "one_partition": run_one_partition();
       "one_partition_no_drops": begin
         space_drops_allowed = 0;
