@@ -819,7 +819,7 @@ The survivors are these:
    * - Mutant
      - Why it survives
    * - 1, ``cipher_req``: the eligible flag of order queue entry 36 reads the held flag of entry 4 (address bit 5 inverted)
-     - It differs only while entry 36 is the oldest eligible packet, that is with at least 37 completed packets waiting for their requests and the 36 oldest all of channels at their pending cap or parked for the shared pool. The held packet then stays eligible, and by reasoning on the RTL it is selected again and committed a second time, which the scoreboard would fail as a duplicate. No run builds that queue, and no directed case for it has been written. Admission lets about 48 chunks at most be handed on while one channel holds XON, and each waiting packet holds a chunk. With 16 tags at most 4 channels can be at their cap, and a channel at its cap or held back adds at most two packets.
+     - It differs only while entry 36 is the oldest eligible packet, that is with at least 37 completed packets waiting for their requests and the 36 oldest all of channels at their pending cap or parked for the shared pool. The held packet then stays eligible, and by reasoning on the RTL it is selected again and committed a second time, which the scoreboard would fail as a duplicate. No run builds that queue, and no directed case for it has been written. Admission lets about 48 chunks at most be handed on while one channel holds XON, and each waiting packet holds a chunk. With 16 tags at most 4 channels can be at their cap, and a channel at its cap or held back adds at most two packets. A trial phase, not kept, had channels 84 and 104 send a 64-byte packet at each new count of 30 to 40 waiting 4-byte packets of channel 69 at its cap, with the rest of partition 1 held by the far end. A probe of the RTL showed entry 36 held once with seed 1 (a packet of channel 104, with 37 entries queued), but the mutant, built from the draw's files with the draw's command, passed with seeds 1 to 3 with the same 329 requests and deliveries as without it. Why the held entry did not lead to a second selection was not traced.
    * - 2, ``admission``: ``revoke_chan[5]`` inverted in the timer's logic
      - It only stops the timer of channel 5 from clearing when its XOFF becomes effective. Nothing reads that timer until a grant clears it, because the idle compare is masked in XOFF and the effect compare needs a revoke, which clears the timer too. By this reasoning it changes no output, but the proof did not finish.
    * - 19, ``tag_table``: bit 4 of the allocated tag stuck at 0

@@ -50,3 +50,11 @@ The mutant's failure reads "reclaim: channels 84 and 104 still read XON on our c
 ``signoff run signoff/wrangell.toml --only design,bench,coverage,mutants -j 7`` then caught 28 of 30 (93.3%) and 19 of 20 in control logic (95%), against 28 and 18 in the whole run of ``8ac9129``, with survivors 6, 26 and 95, and mutant 92 caught by ``handle_race``.
 The partition's command caught 27 of 30 and 19 of 20, with survivors 1, 2, 19 and 107 as before, and coverage was 99.9% of lines and 99.7% of branches at the top and 100% at the partition.
 No layout was built and no other check was run on this bench.
+
+A trial for the partition's mutant 1
+------------------------------------
+
+Mutant 1 of the partition's draw makes the eligible flag of order queue entry 36 read the held flag of entry 4.
+A second phase on the same setup, not kept, queued 44 packets of 4 bytes on channel 69 and one 64-byte packet of channel 84 or 104 at each new count of 30 to 40 waiting packets.
+It passed on the RTL with seeds 1 to 3 (14,485, 14,101 and 14,553 cycles with both phases), and a probe of the RTL with seed 1 showed entry 36 held once, a packet of channel 104 with 37 entries queued.
+The partition's mutated netlist, built with the draw's command, passed with mutant 1 and without it, with 329 requests and 329 deliveries each time, so the phase caught nothing and was removed. Why the held entry led to no second selection was not traced.
