@@ -49,7 +49,7 @@ The mutant's failure reads "reclaim: channels 84 and 104 still read XON on our c
 
 ``signoff run signoff/wrangell.toml --only design,bench,coverage,mutants -j 7`` then caught 28 of 30 (93.3%) and 19 of 20 in control logic (95%), against 28 and 18 in the whole run of ``8ac9129``, with survivors 6, 26 and 95, and mutant 92 caught by ``handle_race``.
 The partition's command caught 27 of 30 and 19 of 20, with survivors 1, 2, 19 and 107 as before, and coverage was 99.9% of lines and 99.7% of branches at the top and 100% at the partition.
-No layout was built and no other check was run on this bench.
+On the layouts of the release run of ``fb6d7ee``, whose checkout was brought to commit ``d62e39e`` with nothing rebuilt, ``signoff run signoff/wrangell_part.toml --only gatesim`` passed 22 of 22 items and the top's command 24 of 24, so the gate-level runs pass with this bench. No layout was built and no other check was run on it.
 
 A trial for the partition's mutant 1
 ------------------------------------
