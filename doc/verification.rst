@@ -260,6 +260,14 @@ Runs
      - ``one_partition`` with no drop for space allowed. After the drain every packet started must have been delivered, and ``IN_SPACE_DROPS`` must read 0 in every partition. The run is a known miss and is not in the design's list.
      -
      - ``rx_one_partition_gbps``, ``tx_one_partition_gbps``
+   * - ``long_flood``
+     - 2,048-byte packets on the 64 channels of partition 1 (channels 64 to 127), a word group in every cycle, two packets queued on every channel and up to 4 open at the far end in interleaved bursts of up to 256 bytes. The far end starts a packet whenever its XOFF rule allows, until cycle 12,000. The clusters take every request at once and return it, as long as the request, 8 to 128 cycles later. After the drain every packet started must have reached the cluster and been delivered, and ``IN_SPACE_DROPS`` must read 0 in every partition. The run is a known miss and is not in the design's list.
+     -
+     - ``space_drops``, ``late_starts``
+   * - ``short_flood``
+     - ``window_flood`` with the length of each packet drawn from 1 to 32 bytes. Every packet is a single burst, so the far end still starts 0.8 packets per cycle on channel 157. The checks are those of ``window_flood``. The run is a known miss and is not in the design's list.
+     -
+     - ``space_drops``, ``late_starts``
 
 The end of ``admission`` fills the pending buffer of an idle partition with held returns, first in partition 2 and then in partition 0, while short returns come and go beside them.
 The allocator takes the lowest free chunk of each parity in turn, so 2,048-byte packets whose 2,112-byte returns are held in XOFF take the pending buffer from chunk 0.
@@ -924,7 +932,10 @@ Known misses
 
 - ``window_flood`` fails on the present RTL, and no change of admission alone can make it pass (``runs/far_end_window.rst``). A far end that keeps the 64-cycle rule of the XOFF starts more packets of 4 bytes in its reaction time than admission reserves chunks for, because admission counts packets and each such packet takes a whole 256-byte chunk (case W-1, Design review). With seeds 1 to 3 on the RTL of commit ``a8e9b28`` the far end started 77 packets on channel 157, 51 of them after our calendar showed the XOFF, and partition 2 dropped 9, 7 and 9 of them for space, and the same with the decode of address bits 1:0 mended. ``make bench`` runs it after the list and prints its verdict as a known miss, and ``make bench-misses`` runs it alone and fails while it fails.
 - ``one_partition_no_drops`` fails on the present RTL for the same cause. The bench's far end starts packets until 64 cycles after our calendar shows a channel's XOFF in every run, and in the 3,000 cycles of the 7:4:1 mix on partition 3 a channel that completes a packet and starts more in that time takes more chunks than admission keeps for it. With seeds 1 to 3 on the RTL of commit ``8ac9129`` partition 3 dropped 3, 2 and 1 packets for space, and the run reports, with seed 1, "IN_SPACE_DROPS of partition 3 reads 3, expected 0" and "packet 339 of channel 206 (64 bytes) was never delivered". ``one_partition`` in the design's list is the same run with drops for space allowed, which it accepts, so its pass does not show that every packet arrived.
-- ``window_flood`` stops its traffic at cycle 12,000, and with seeds 1 to 3 the channel was not granted again before then, so the run judges one flood of the channel. It sends 4-byte packets on one channel only. Other loads in which a reservation counted in packets can fall short, such as 2,048-byte packets on the channels of one partition, are not run with no drop for space allowed.
+- ``long_flood`` fails on the present RTL for the same cause. Partition 1 holds few of its channels in XON at a time, so a channel in XON often has the spine to itself and completes a 2,048-byte packet every 66 cycles, and a packet that it starts in the 64 cycles after our calendar shows its XOFF finds no chunk free (case W-1, Design review). With seeds 1 to 3 on the RTL of commit ``df8fec7``, which is that of ``8ac9129``, the far end started 136, 137 and 139 packets, at most one of them on a channel after one XOFF, and partition 1 dropped 3, 2 and 3 of them for space. The run reports, with seed 1, "long_flood: 3 of 136 packets of channels 64 to 127 never reached the cluster" and "IN_SPACE_DROPS of partition 1 reads 3, expected 0". A trace of the far end's starts and of our calendar, printed in a build that was not kept, showed that each of the 8 packets lost with seeds 1 to 3 was started 2 to 58 cycles after our calendar showed its channel's XOFF, with no other packet open at the far end.
+- ``short_flood`` fails on the present RTL for the same cause as ``window_flood``. A packet of 1 to 32 bytes is a single burst and takes a whole chunk, so its length changes neither the far end's rate nor the chunks that the channel takes. With seeds 1 to 6 on the RTL of commit ``df8fec7`` our calendar showed channel 157 XON from cycle 3,877 and XOFF from cycle 3,909 in every seed, the far end started 77 packets, 51 of them after the XOFF, and partition 2 dropped 9, 8, 9, 8, 9 and 9 of them for space. Every seed failed. The seed changes only the lengths and the clusters' latencies. ``make bench`` runs ``long_flood`` and ``short_flood`` after the list and prints their verdicts as known misses, and ``make bench-misses`` runs them with the other misses and fails while either fails.
+- ``window_flood`` and ``short_flood`` stop their traffic at cycle 12,000, and with seeds 1 to 3 (1 to 6 for ``short_flood``) the channel was not granted again before then, so each run judges one flood of one channel.
+- In ``short_flood`` a packet shorter than 8 bytes is known only by its bytes, and two packets of the channel can have the same bytes, so the cluster may count a request for the older of them. The counts stay right, but a packet that the run names as lost may be another with the same bytes.
 - Within ``reset_axi`` most handles and several counters read 0, so for those registers the reads with bits 1:0 set cannot tell a read that lands on nothing from a right one. ``reg_offsets`` on its own gives every handle a value and reads the counters after traffic, but the error counters of both pages, which stay 0 without faults, are judged that way in neither run.
 - The held-channel check judges only channels that the far end holds in XOFF. For every other channel the bench knows no request of its own partition, so a calendar bit that reads XON for a channel that admission holds in XOFF is seen only through the rules on XON time and on XOFF with an open packet.
 - The probes of ``short`` put one channel of each calendar slot in XOFF, so each bit of the field is judged in one slot only. Mutant 4 is caught only where the padding word that it breaks carries slot 0, first at cycle 9,050 with seed 1, in the phase of 8 to 32-byte packets.

@@ -20,7 +20,7 @@ BENCH_MODELS := rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_64x64.sv rt
 
 # Runs that fail on the present RTL and stay in as known misses (Wrangell-ILKN Test Plan, section Known misses),
 # each a single plusargs word. The design's list leaves them out, because the sign-off runs that list.
-BENCH_MISSES := +test=window_flood +test=one_partition_no_drops
+BENCH_MISSES := +test=window_flood +test=one_partition_no_drops +test=long_flood +test=short_flood
 
 .PHONY: bench bench-build bench-run bench-misses
 

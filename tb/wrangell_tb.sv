@@ -3322,50 +3322,65 @@ module wrangell_tb;
     check_offset_reads("reg_offsets");
   endtask
 
-  // window_flood: 4-byte packets on one channel at 0.8 packets per cycle, started whenever the far end's XOFF rule
-  // allows (Wrangell-ILKN Interface, section Flow-control buses), all of which must arrive
+  // Floods of packets that the far end starts whenever its XOFF rule allows (Wrangell-ILKN Interface, section
+  // Flow-control buses), all of which must arrive. window_flood sends 4-byte packets on one channel at 0.8 packets
+  // per cycle, short_flood the same with lengths of 1 to 32 bytes, and long_flood 2,048-byte packets on the 64
+  // channels of partition 1.
   localparam int FLOOD_CHAN = 157;
   localparam int FLOOD_BYTES = 4;
   localparam int FLOOD_GAP_SLOTS = 5;
   localparam int FLOOD_END_CYCLE = 12000;
   localparam int FLOOD_QUEUED = 32;
+  localparam int SHORT_FLOOD_BYTES = 32;
+  localparam int LONG_FLOOD_BASE = 64;
+  localparam int LONG_FLOOD_BYTES = 2048;
+  localparam int LONG_FLOOD_QUEUED = 2;
 
-  function automatic int flood_started(longint from, longint to);
+  function automatic int flood_started(int chan, longint from, longint to);
     int count;
     count = 0;
     foreach (packets[id])
-      count += packets[id].chan == FLOOD_CHAN && packets[id].started && packets[id].sop_cycle >= from
+      count += packets[id].chan == chan && packets[id].started && packets[id].sop_cycle >= from
                && packets[id].sop_cycle < to;
     return count;
   endfunction
 
-  task automatic run_window_flood();
+  // Keep per_channel packets of low to high bytes queued on each channel of the range until FLOOD_END_CYCLE, then
+  // drain. Every packet started must reach the cluster and be delivered, and no partition may drop one for space.
+  // The caller sets how the far end opens and spaces its bursts.
+  task automatic run_flood(string run, int chan_base, int chan_count, int per_channel, int low, int high);
+    int part;
     int started;
     int requested;
     int delivered;
     int fewest_free;
     int space_total;
+    string chans;
+    string sizes;
+    string spacing;
     logic [31:0] status;
     logic [31:0] space;
     bit flood_done;
     packet lost;
     expand_fixed = 0;
-    interleave = 0;
-    max_open = 1;
     rate_valid = 32;
-    burst_gap = FLOOD_GAP_SLOTS;
     space_drops_allowed = 0;
     cipher_ready_percent = 100;
     cipher_gap_percent = 0;
     cipher_bubble_percent = 0;
-    note($sformatf("window_flood: %0d-byte packets on channel %0d, one burst control word every %0d word slots, until cycle %0d",
-                   FLOOD_BYTES, FLOOD_CHAN, FLOOD_GAP_SLOTS, FLOOD_END_CYCLE));
+    part = chan_base / 64;
+    chans = chan_count == 1 ? $sformatf("channel %0d", chan_base)
+                            : $sformatf("channels %0d to %0d", chan_base, chan_base + chan_count - 1);
+    sizes = low == high ? $sformatf("%0d-byte", low) : $sformatf("%0d to %0d-byte", low, high);
+    spacing = burst_gap > 0 ? $sformatf("one burst control word every %0d word slots", burst_gap)
+                            : $sformatf("up to %0d packets open in bursts of up to %0d bytes", max_open, burst_limit);
+    note($sformatf("%s: %s packets on %s, %s, until cycle %0d", run, sizes, chans, spacing, FLOOD_END_CYCLE));
 
-    // keep the channel's queue full, and watch partition 2's free reassembly chunks and the channel's calendar bit
+    // keep the queues full, and watch the partition's free reassembly chunks and a lone channel's calendar bit
     fewest_free = 64;
     flood_done = 0;
     fork
-      begin
+      if (chan_count == 1) begin
         bit xoff;
         string state;
         longint changed;
@@ -3374,39 +3389,43 @@ module wrangell_tb;
         changed = 0;
         while (!flood_done) begin
           cycles(1);
-          if (dut_xoff[FLOOD_CHAN] != xoff) begin
-            xoff = dut_xoff[FLOOD_CHAN];
+          if (dut_xoff[chan_base] != xoff) begin
+            xoff = dut_xoff[chan_base];
             if (xoff) begin
               state = "XOFF";
-              now = dut_xoff_cycle[FLOOD_CHAN];
+              now = dut_xoff_cycle[chan_base];
             end else begin
               state = "XON";
-              now = xon_cycle[FLOOD_CHAN];
+              now = xon_cycle[chan_base];
             end
-            note($sformatf("window_flood: channel %0d reads %s on our calendar from cycle %0d, %0d packets started since cycle %0d",
-                           FLOOD_CHAN, state, now, flood_started(changed, now), changed));
+            note($sformatf("%s: channel %0d reads %s on our calendar from cycle %0d, %0d packets started since cycle %0d",
+                           run, chan_base, state, now, flood_started(chan_base, changed, now), changed));
             changed = now;
           end
         end
       end
       begin
         while (cycle < FLOOD_END_CYCLE) begin
-          for (int queued = start_q.size(); queued < FLOOD_QUEUED; queued++) begin
-            queue_packet(FLOOD_CHAN, FLOOD_BYTES);
-            start_q[start_q.size() - 1].filler = 1;
-          end
+          int queued[256];
+          foreach (start_q[i])
+            queued[start_q[i].chan]++;
+          for (int c = chan_base; c < chan_base + chan_count; c++)
+            for (; queued[c] < per_channel; queued[c]++) begin
+              queue_packet(c, low + rand_below(high - low + 1));
+              start_q[start_q.size() - 1].filler = 1;
+            end
           cycles(8);
         end
         withdraw_filler();
         flood_done = 1;
       end
       while (!flood_done) begin
-        read_reg(part_addr(FLOOD_CHAN / 64, PART_STATUS), status);
+        read_reg(part_addr(part, PART_STATUS), status);
         if (int'(status[6:0]) < fewest_free)
           fewest_free = status[6:0];
       end
     join
-    note("window_flood: traffic stopped, draining");
+    note($sformatf("%s: traffic stopped, draining", run));
     drain(3000);
 
     // every packet started must have reached the cluster and left on TX
@@ -3414,7 +3433,7 @@ module wrangell_tb;
     requested = 0;
     delivered = 0;
     foreach (packets[id])
-      if (packets[id].chan == FLOOD_CHAN && packets[id].started) begin
+      if (packets[id].chan >= chan_base && packets[id].chan < chan_base + chan_count && packets[id].started) begin
         started++;
         requested += packets[id].requested;
         delivered += packets[id].delivered;
@@ -3426,15 +3445,38 @@ module wrangell_tb;
       read_reg(part_addr(p, PART_IN_SPACE_DROPS), space);
       space_total += space;
     end
-    note($sformatf("window_flood: %0d packets started, %0d reached the cluster, %0d delivered, at most %0d started after one XOFF on our calendar",
-                   started, requested, delivered, late_starts_most));
-    note($sformatf("window_flood: partition %0d had %0d reassembly chunks free at the fewest, %0d packets dropped for space",
-                   FLOOD_CHAN / 64, fewest_free, space_total));
+    note($sformatf("%s: %0d packets started, %0d reached the cluster, %0d delivered, at most %0d started after one XOFF on our calendar",
+                   run, started, requested, delivered, late_starts_most));
+    note($sformatf("%s: partition %0d had %0d reassembly chunks free at the fewest, %0d packets dropped for space",
+                   run, part, fewest_free, space_total));
     if (requested != started)
-      fail($sformatf("window_flood: %0d of %0d packets of channel %0d never reached the cluster, the first of them packet %0d, which ended at the RX pins in cycle %0d",
-                     started - requested, started, FLOOD_CHAN, lost.id, lost.close_cycle));
+      fail($sformatf("%s: %0d of %0d packets of %s never reached the cluster, the first of them packet %0d, which ended at the RX pins in cycle %0d",
+                     run, started - requested, started, chans, lost.id, lost.close_cycle));
     $display("FIGURE space_drops %0d", space_total);
     $display("FIGURE late_starts %0d", late_starts_most);
+  endtask
+
+  // one channel, one packet at a time, a burst control word every 5 word slots as BurstShort asks
+  task automatic run_window_flood();
+    interleave = 0;
+    max_open = 1;
+    burst_gap = FLOOD_GAP_SLOTS;
+    run_flood("window_flood", FLOOD_CHAN, 1, FLOOD_QUEUED, FLOOD_BYTES, FLOOD_BYTES);
+  endtask
+
+  task automatic run_short_flood();
+    interleave = 0;
+    max_open = 1;
+    burst_gap = FLOOD_GAP_SLOTS;
+    run_flood("short_flood", FLOOD_CHAN, 1, FLOOD_QUEUED, 1, SHORT_FLOOD_BYTES);
+  endtask
+
+  // up to 4 packets open, interleaved in 256-byte bursts, as in workload
+  task automatic run_long_flood();
+    interleave = 1;
+    max_open = 4;
+    burst_gap = 0;
+    run_flood("long_flood", LONG_FLOOD_BASE, 64, LONG_FLOOD_QUEUED, LONG_FLOOD_BYTES, LONG_FLOOD_BYTES);
   endtask
 
   // run selection
@@ -3502,6 +3544,8 @@ module wrangell_tb;
       end
       "reg_offsets": run_reg_offsets();
       "window_flood": run_window_flood();
+      "short_flood": run_short_flood();
+      "long_flood": run_long_flood();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
