@@ -147,7 +147,7 @@ Counters checked at the end of every run, over the events since the last core re
    * - ``IN_ERROR_DROPS``
      - Packets of the partition's channels that the far end closed with a failed burst, outside a core reset, less up to ``IN_SPACE_DROPS``
    * - ``IN_SPACE_DROPS``
-     - 0, except in a partition where a channel may have taken more chunks after its XOFF than admission keeps for it. In ``window_flood`` and ``one_partition_no_drops``, 0 in every partition
+     - 0, except in a partition where a channel may have taken more chunks after its XOFF than admission keeps for it. In ``window_flood``, ``short_flood``, ``long_flood`` and ``one_partition_no_drops``, 0 in every partition
    * - ``IN_MALFORMED``, ``IN_ABORT_DROPS``
      - The counts of the RX reference (below), each less up to ``IN_SPACE_DROPS``. ``IN_ABORT_DROPS`` is not judged in ``short``, whose overruns the reference does not follow.
    * - Partition ``STATUS``

@@ -73,5 +73,5 @@ Not run
 -------
 
 The run sends 4-byte packets on one channel and judges one flood, because the channel was not granted again before cycle 12,000.
-Longer packets and 2,048-byte packets on the channels of one partition lose packets the same way when the far end uses its whole reaction time, but no run of the bench builds those cases with no drop allowed.
-No scratch design with packed chunks or a larger queue was built or run, so the storage figures above are estimates from the present RTL's widths.
+``short_flood`` (lengths of 1 to 32 bytes) and ``long_flood`` (2,048-byte packets on the channels of partition 1) came later, and both lose packets for space with no drop allowed (Wrangell-ILKN Test Plan, section Known misses).
+The storage figures above are estimates from the present RTL's widths. A built attempt at packed storage is in ``runs/packed_reassembly.rst``.

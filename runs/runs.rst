@@ -660,3 +660,14 @@ Records of the runs that decided something stand beside this table.
      - 0
      - 11,852
      - ``release_3.rst``
+   * - scratch copy with packed reassembly storage (``make place-part``, not landed)
+     - ``6b972ab`` with ``runs/packed_reassembly.patch``
+     - partition
+     - placement; floorplan check FAIL on utilization, 60.5%
+     - -12.2 (estimate)
+     - -33.6
+     -
+     -
+     -
+     - 8,962 (synthesis)
+     - ``packed_reassembly.rst``
