@@ -74,4 +74,4 @@ Not run
 
 The run sends 4-byte packets on one channel and judges one flood, because the channel was not granted again before cycle 12,000.
 ``short_flood`` (lengths of 1 to 32 bytes) and ``long_flood`` (2,048-byte packets on the channels of partition 1) came later, and both lose packets for space with no drop allowed (Wrangell-ILKN Test Plan, section Known misses).
-The storage figures above are estimates from the present RTL's widths. A built attempt at packed storage is in ``runs/packed_reassembly.rst``.
+The storage figures above are estimates from the present RTL's widths. Two built attempts at packed storage are in ``runs/packed_reassembly.rst``.

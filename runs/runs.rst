@@ -661,7 +661,7 @@ Records of the runs that decided something stand beside this table.
      - 11,852
      - ``release_3.rst``
    * - scratch copy with packed reassembly storage (``make place-part``, not landed)
-     - ``6b972ab`` with ``runs/packed_reassembly.patch``
+     - ``6b972ab`` with attempt 1 of ``runs/packed_reassembly.rst``
      - partition
      - placement; floorplan check FAIL on utilization, 60.5%
      - -12.2 (estimate)
@@ -670,4 +670,15 @@ Records of the runs that decided something stand beside this table.
      -
      -
      - 8,962 (synthesis)
+     - ``packed_reassembly.rst``
+   * - scratch copy with packed storage and a reserve for the reaction time (``make place-part``, not landed)
+     - ``6b972ab`` with ``runs/packed_reassembly.patch``
+     - partition
+     - placement; floorplan check FAIL on utilization, 60.3%
+     - +0.3 (estimate)
+     - 0
+     -
+     -
+     -
+     - 8,906 (synthesis)
      - ``packed_reassembly.rst``
