@@ -140,6 +140,6 @@ Packing removes the loss of short packets and the loss in the one-partition work
 Together they cost about 2,100 um2 of cells on an outline that has no room for them, and the reserve takes away the progress of other channels that DR-4 guarantees while two channels are held with 2,048-byte packets.
 Neither is landed, and the losses stay in ``signoff/pending`` as known misses.
 Closing them needs a larger outline for the storage and a larger reassembly buffer than the requirements' 16 KB, or a far-end rule that bounds what it sends in its reaction time.
-At 54% utilization the 2,100 um2 of attempt 2 ask for a partition of about 40,300 um2 instead of 36,359.
+At 54% utilization, attempt 2's 10,466 um2 of cells and taps and 11,470 um2 of macros ask for a core of about 40,600 um2 instead of 36,359.
 Two held channels can each leave up to 27 chunks of late packets behind their cap, so granting one other channel beside them needs 2 x 27 + 27 + 8 = 89 chunks (22 KB) of reassembly buffer, against 64.
 Sharing the reassembly and pending buffers as one pool of 128 chunks would give the reserve room within the 36 SRAMs, at the price of bank conflicts among four ports, but that was not tried.
