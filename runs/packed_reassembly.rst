@@ -142,4 +142,6 @@ Neither is landed, and the losses stay in ``signoff/pending`` as known misses.
 Closing them needs a larger outline for the storage and a larger reassembly buffer than the requirements' 16 KB, or a far-end rule that bounds what it sends in its reaction time.
 At 54% utilization, attempt 2's 10,466 um2 of cells and taps and 11,470 um2 of macros ask for a core of about 40,600 um2 instead of 36,359.
 Two held channels can each leave up to 27 chunks of late packets behind their cap, so granting one other channel beside them needs 2 x 27 + 27 + 8 = 89 chunks (22 KB) of reassembly buffer, against 64.
-Sharing the reassembly and pending buffers as one pool of 128 chunks would give the reserve room within the 36 SRAMs, at the price of bank conflicts among four ports, but that was not tried.
+Two other ways were not tried.
+Sharing the reassembly and pending buffers as one pool of 128 chunks would give the reserve room within the 36 SRAMs, at the price of bank conflicts among four ports.
+Cutting every TX burst at 64 bytes would shorten the worst calendar round from 133 to 37 cycles, so the reaction time would fall from 216 to 120 cycles and its reserve to 15 chunks, and the case of DR-4 would need 2 x 15 + 15 + 8 = 53 chunks, for TX bursts that carry at most 8/9 of the PHY's 256 Gb/s.
