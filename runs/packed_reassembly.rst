@@ -144,4 +144,4 @@ At 54% utilization, attempt 2's 10,466 um2 of cells and taps and 11,470 um2 of m
 Two held channels can each leave up to 27 chunks of late packets behind their cap, so granting one other channel beside them needs 2 x 27 + 27 + 8 = 89 chunks (22 KB) of reassembly buffer, against 64.
 Two other ways were not tried.
 Sharing the reassembly and pending buffers as one pool of 128 chunks would give the reserve room within the 36 SRAMs, at the price of bank conflicts among four ports.
-Cutting every TX burst at 64 bytes would shorten the worst calendar round from 133 to 37 cycles, so the reaction time would fall from 216 to 120 cycles and its reserve to 15 chunks, and the case of DR-4 would need 2 x 15 + 15 + 8 = 53 chunks, for TX bursts that carry at most 8/9 of the PHY's 256 Gb/s.
+Cutting every TX burst at 64 bytes would shorten the worst calendar round from 133 to 37 cycles, so the reaction time would fall from 216 to 120 cycles and its reserve to 15 chunks, and the case of DR-4 would need 2 x 15 + 15 + 8 = 53 chunks, while TX would carry at most 8/9 of the PHY's 256 Gb/s, about 228 Gb/s.
