@@ -133,6 +133,17 @@ Coverage passed on attempt 2's RTL with the design's list before the floods were
 Equivalence, the early sign-off, the gate-level runs, the Murphi models and the flow beyond placement were not run on either attempt.
 The context-pipeline model does not know the new row fields, and the message model orders packets by completion, not by the chunk entry in which they start.
 
+Faults found later
+------------------
+
+Attempt 2's one-partition rates with seeds 2 and 3 in the table above, 138.6 and 137.5 Gb/s on RX, are below the 145.0 to 157.3 Gb/s that Wrangell-ILKN Specification, section Throughput, gives for the present RTL.
+Runs of the patch applied to commit ``16a528b``, whose ``rtl/`` and ``tb/`` are those of ``6b972ab``, in builds with ``IN_FLIGHT`` 32 and 48, showed three more faults.
+Those runs are not kept in the repository, and the cases below were not run again for this record.
+
+- A reassembly chunk is lost. A packet that starts behind the channel's last packet in a shared chunk and runs on into a new chunk is cut by a new SOP on its channel, and the new packet ends in its first word. The completion's commit of the channel's packed chunks (``commit_mask`` in the patched ``reasm_alloc.sv``) does not leave out the start chunk of the packet that the same operation drops, so that chunk is committed as full, read only to the dropped packet's start and never freed. In a case on channel 5 of partition 0, random traffic with RX errors, ``STATUS`` still read 63 free chunks 36,000 cycles after all traffic had drained. It showed in 2 of 21 runs with ``IN_FLIGHT`` 32.
+- Requests leave out of the order of section Cipher requests. With partition 1's request side held while two short packets completed on each of channels 74, 83, 103 and 126, all below the pending cap, the second packet of channel 103 (183 bytes) was requested after the first of channel 126 (33 bytes), which had completed 5,000 cycles later.
+- The workload of section Throughput on the 64 channels of one partition carried 135.2 to 140.9 Gb/s on RX over ten random streams in both builds, against 151.9 to 154.7 on the present RTL.
+
 Conclusion
 ----------
 
@@ -145,3 +156,4 @@ Two held channels can each leave up to 27 chunks of late packets behind their ca
 Two other ways were not tried.
 Sharing the reassembly and pending buffers as one pool of 128 chunks would give the reserve room within the 36 SRAMs, at the price of bank conflicts among four ports.
 Cutting every TX burst at 64 bytes would shorten the worst calendar round from 133 to 37 cycles, so the reaction time would fall from 216 to 120 cycles and its reserve to 15 chunks, and the case of DR-4 would need 2 x 15 + 15 + 8 = 53 chunks, while TX would carry at most 8/9 of the PHY's 256 Gb/s, about 228 Gb/s.
+``zero_loss_bound.rst`` works both ways out against the held channels of section Cipher requests, and neither keeps them, alone or together.
