@@ -117,7 +117,7 @@ Weaknesses found in the RTL
    * - W-1
      - A channel starts, completes and starts again before its XOFF takes effect, with many short packets, each in a whole 256-byte chunk, or with 2,048-byte packets when it has the spine to itself for at least 66 cycles. It takes more than its reserved chunks and another packet finds no chunk free.
      - serious
-     - None yet. Whole packets are dropped and counted in ``IN_SPACE_DROPS``, never corrupted, but a far end that keeps the XOFF rule loses them. One XON of one channel lets the far end start at least 54 packets of up to 32 bytes and up to about 165, each in a chunk of its own, so no admission rule covers them with 64 chunks and 64 queue entries. Storing a channel's packets back to back in its chunks, with an end mark on every word, takes the short packets, but builds of it put the partition at 60.3 to 60.5% utilization on the frozen outline. 2,048-byte packets also need a reserve of 27 of the 64 chunks for the far end's reaction time, and with it two channels held in XOFF with such packets stop the partition's other channels, the failing case of DR-4. A fix therefore needs a larger outline and a larger buffer than 16 KB (``runs/far_end_window.rst``, ``runs/packed_reassembly.rst``).
+     - None within the requirements. Whole packets are dropped and counted in ``IN_SPACE_DROPS``, never corrupted, but a far end that keeps the XOFF rule loses them. To lose nothing, a grant must leave room for all that the far end may start in a calendar round and 64 cycles, 32 chunks at the least and 35 with the specification's reaction time, against the 16 that admission counts. Beside the held channels of W-3 that leaves no grant, so two held channels would stop the others where three do not today, and the packed storage that short packets need does not fit the frozen outline (``runs/zero_loss_bound.rst``).
      - ``+test=window_flood``, ``short_flood``, ``long_flood`` and ``one_partition_no_drops``, listed misses, so open
    * - W-2
      - Three channels of a partition keep starting packets, so each keeps XON and its 16 chunks while the request side keeps up. Another channel is granted XON only when 3 x 16 + 16 = 64 chunks are not yet handed on, the whole buffer, and can wait without limit.

@@ -236,14 +236,16 @@ This is the same budget as an XOFF's, from the decision to the far end's first p
 A channel at its pending cap (Cipher requests) is put in XOFF even with a packet open, and that packet completes.
 A channel whose own view of the far end (Egress) shows XOFF is held back.
 It is not granted XON, and if it holds XON it is put in XOFF at its next completion.
-After its view shows the XOFF, a channel therefore adds at most two packets to reassembly: the one that it has open or starts, and one more before our XOFF takes effect.
+After its view shows the XOFF, admission therefore reserves two packets of the channel: the one that it has open or starts, and one more before our XOFF takes effect.
 A channel with an open packet is put in XOFF only at its pending cap, never for buffer pressure, the lease or the far end's XOFF.
 With the buffer empty, at most 4 channels of a partition hold XON at once.
 
-The rule guarantees that every packet that the far end may still start, on an XON channel or before an XOFF takes effect, has 8 unsent chunks.
-It assumes that a channel starts at most one packet between an XOFF and its effect.
-A channel that starts, completes and starts again inside its own reaction time, which takes many short packets or, for 2,048-byte packets, the spine to itself for at least 66 cycles, can take more than its reserved chunks.
-A packet that then needs a chunk when none is free is dropped whole and counted, never cut into another packet.
+The rule keeps 8 unsent chunks for every packet that the far end may still start, on an XON channel or before an XOFF takes effect, only if a channel starts at most one packet between an XOFF and its effect.
+A far end that keeps the rule of Flow control can start more.
+A channel that starts, completes and starts again inside its own reaction time, which takes many short packets or, for 2,048-byte packets, the spine to itself for at least 66 cycles, takes more than its reserved chunks.
+A packet that then needs a chunk when none is free is dropped whole and counted in ``IN_SPACE_DROPS``, never cut into another packet.
+This loss is an open fault.
+To lose nothing, a grant would need room for all that the far end may start in a calendar round and 64 cycles, 32 to 35 chunks instead of 16, and no such grant fits in the 64 chunks beside the held channels that Cipher requests allows (``runs/zero_loss_bound.rst``).
 
 The lease bounds the wait for XON.
 The bound needs three assumptions besides the far end's XOFF reaction under Flow control:
@@ -348,7 +350,8 @@ Suppose k held channels each had a maximum packet in flight on their own place w
 The held channels then hold at most 9 x k + 27 pending chunks and k + 12 tags, and every XON channel keeps its own place while 9 x k + ``SHARED_CHUNKS`` + 9 <= 64 chunks and k + ``SHARED_TAGS`` + 1 <= ``IN_FLIGHT`` tags, that is for k up to 3 (the held channels then hold at most 54 chunks and 15 tags).
 One channel at its cap with maximum packets, k = 1, holds 36 chunks and 4 tags and leaves 28 chunks (three maximum reservations) and 12 tags for the rest, as before the change. Only held short packets can take more tags, up to k + 12.
 In reassembly, a grant needs 16 unsent chunks even with nothing reserved, so parked packets of held channels that take more than 48 chunks beyond the pool stop every grant, for example seven maximum packets.
-A held-back channel adds at most two packets after its XOFF, so this takes channels that held XON or had completed packets waiting when the far end turned them to XOFF, for example the four channels that can hold XON at once with two maximum packets each.
+Admission reserves two packets of a held-back channel after its XOFF, so this takes channels that held XON or had completed packets waiting when the far end turned them to XOFF, for example the four channels that can hold XON at once with two maximum packets each.
+A far end that starts more on a held channel in its reaction time parks them in chunks that are free at the time, and the partition drops those that find none (Admission).
 A far end that holds such channels in XOFF, four with a maximum packet on their own place for the pending buffer or enough for 48 chunks of reassembly, stops the other channels until it releases one.
 No rule on new requests or grants can prevent that, because every chunk is held by a channel that the far end can turn to XOFF.
 

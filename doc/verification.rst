@@ -930,8 +930,8 @@ The harnesses are kept outside the repository.
 Known misses
 ============
 
-- ``window_flood`` fails on the present RTL, and no change of admission alone can make it pass (``runs/far_end_window.rst``). A far end that keeps the 64-cycle rule of the XOFF starts more packets of 4 bytes in its reaction time than admission reserves chunks for, because admission counts packets and each such packet takes a whole 256-byte chunk (case W-1, Design review). With seeds 1 to 3 on the RTL of commit ``a8e9b28`` the far end started 77 packets on channel 157, 51 of them after our calendar showed the XOFF, and partition 2 dropped 9, 7 and 9 of them for space, and the same with the decode of address bits 1:0 mended. ``make bench`` runs it after the list and prints its verdict as a known miss, and ``make bench-misses`` runs it alone and fails while it fails.
-- ``one_partition_no_drops`` fails on the present RTL for the same cause. The bench's far end starts packets until 64 cycles after our calendar shows a channel's XOFF in every run, and in the 3,000 cycles of the 7:4:1 mix on partition 3 a channel that completes a packet and starts more in that time takes more chunks than admission keeps for it. With seeds 1 to 3 on the RTL of commit ``8ac9129`` partition 3 dropped 3, 2 and 1 packets for space, and the run reports, with seed 1, "IN_SPACE_DROPS of partition 3 reads 3, expected 0" and "packet 339 of channel 206 (64 bytes) was never delivered". ``one_partition`` in the design's list is the same run with drops for space allowed, which it accepts, so its pass does not show that every packet arrived.
+- ``window_flood`` fails on the present RTL, and it stays a miss while the loss of case W-1 is open (``runs/far_end_window.rst``, ``runs/zero_loss_bound.rst``). A far end that keeps the 64-cycle rule of the XOFF starts more packets of 4 bytes in its reaction time than admission reserves chunks for, because admission counts packets and each such packet takes a whole 256-byte chunk (case W-1, Design review). With seeds 1 to 3 on the RTL of commit ``a8e9b28`` the far end started 77 packets on channel 157, 51 of them after our calendar showed the XOFF, and partition 2 dropped 9, 7 and 9 of them for space, and the same with the decode of address bits 1:0 mended. ``make bench`` runs it after the list and prints its verdict as a known miss, and ``make bench-misses`` runs it alone and fails while it fails.
+- ``one_partition_no_drops`` fails on the present RTL for the same cause. The bench's far end starts packets until 64 cycles after our calendar shows a channel's XOFF in every run, and in the 3,000 cycles of the 7:4:1 mix on partition 3 a channel that completes a packet and starts more in that time takes more chunks than admission keeps for it. With seeds 1 to 3 on the RTL of commit ``8ac9129`` partition 3 dropped 3, 2 and 1 packets for space, and the run reports, with seed 1, "IN_SPACE_DROPS of partition 3 reads 3, expected 0" and "packet 339 of channel 206 (64 bytes) was never delivered". ``one_partition`` in the design's list is the same run with drops for space allowed, so its pass does not show that every packet arrived.
 - ``long_flood`` fails on the present RTL for the same cause. Partition 1 holds few of its channels in XON at a time, so a channel in XON often has the spine to itself and completes a 2,048-byte packet every 66 cycles, and a packet that it starts in the 64 cycles after our calendar shows its XOFF finds no chunk free (case W-1, Design review). With seeds 1 to 3 on the RTL of commit ``df8fec7``, which is that of ``8ac9129``, the far end started 136, 137 and 139 packets, at most one of them on a channel after one XOFF, and partition 1 dropped 3, 2 and 3 of them for space. The run reports, with seed 1, "long_flood: 3 of 136 packets of channels 64 to 127 never reached the cluster" and "IN_SPACE_DROPS of partition 1 reads 3, expected 0". A trace of the far end's starts and of our calendar, printed in a build that was not kept, showed that each of the 8 packets lost with seeds 1 to 3 was started 2 to 58 cycles after our calendar showed its channel's XOFF, with no other packet open at the far end.
 - ``short_flood`` fails on the present RTL for the same cause as ``window_flood``. A packet of 1 to 32 bytes is a single burst and takes a whole chunk, so its length changes neither the far end's rate nor the chunks that the channel takes. With seeds 1 to 6 on the RTL of commit ``df8fec7`` our calendar showed channel 157 XON from cycle 3,877 and XOFF from cycle 3,909 in every seed, the far end started 77 packets, 51 of them after the XOFF, and partition 2 dropped 9, 8, 9, 8, 9 and 9 of them for space. Every seed failed. The seed changes only the lengths and the clusters' latencies. ``make bench`` runs ``long_flood`` and ``short_flood`` after the list and prints their verdicts as known misses, and ``make bench-misses`` runs them with the other misses and fails while either fails.
 - ``window_flood`` and ``short_flood`` stop their traffic at cycle 12,000, and with seeds 1 to 3 (1 to 6 for ``short_flood``) the channel was not granted again before then, so each run judges one flood of one channel.
