@@ -682,3 +682,25 @@ Records of the runs that decided something stand beside this table.
      -
      - 8,906 (synthesis)
      - ``packed_reassembly.rst``
+   * - release run on a new build machine (``make signoff``, ``--release``)
+     - ``16a528b``
+     - partition
+     - SIGNOFF PASS, 28 checks passed
+     - +39.3
+     - 0
+     - +6.4
+     - 4
+     - 0
+     - 8,830
+     - ``release_4.rst``
+   * - release run on a new build machine (``make signoff``, ``--release``)
+     - ``16a528b``
+     - top
+     - SIGNOFF FAIL: goals (one partition) only, 29 checks passed; ``make checks`` passed
+     - +32.1
+     - 0
+     - +3.3 (func), +3.3 (shift)
+     - 0
+     - 0
+     - 11,852
+     - ``release_4.rst``
