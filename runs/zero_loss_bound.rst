@@ -73,8 +73,8 @@ The pool and the 64-byte bursts each also change the requirements' design: the p
 Area
 ----
 
-Packed storage, which every row needs for short packets, cost about 2,100 um2 of cells in both built attempts and put the partition at 60.3 and 60.5% utilization on its frozen outline, against 54 +- 1 (``packed_reassembly.rst``).
-The outline has room for about 1% more, some 140 um2 of cells.
+Packed storage, which every row needs for short packets, cost about 2,100 um2 of cells after synthesis in both built attempts and put the partition at 60.3 and 60.5% utilization on its frozen outline, against 54 +- 1 (``packed_reassembly.rst``).
+Utilization counts cells, taps and macros on the outline's 36,359 um2, so the present 54.19% leaves room for about 290 um2 more below 55%.
 Short packets need it, because one XON lets the far end start up to about 165 packets of up to 32 bytes (``far_end_window.rst``), and 64 chunks with one packet each cannot hold them.
 
 What a mend needs
@@ -82,7 +82,7 @@ What a mend needs
 
 A loss-free partition needs one of these, and each changes the requirements or the specification:
 
-- Other channels keep moving only while held channels leave at least a grant's cost free, 35 chunks, which one held channel with 2,048-byte packets can take.
+- A specification in which other channels keep moving only while held channels leave a grant's cost free, 35 chunks, which one held channel with 2,048-byte packets can take.
 - A reassembly buffer of at least 48 + 32 = 80 chunks (20 KB) for the three held channels of the specification, 83 with its reaction time, and an outline of about 40,600 um2 for packed storage at 54% (``packed_reassembly.rst``).
 - A far end that starts no more in its reaction time than the partition reserves, which forbids what the 64-cycle rule allows.
 
